@@ -1,0 +1,495 @@
+Amberjack-MEQ specification
+===========================
+
+Amberjack-MEQ equalizes four received streams of a 4x4 line-of-sight MIMO
+link jointly and tracks the carrier phase of each. It takes two T/2-spaced
+samples per stream per symbol from the timing interpolator, filters them
+through a 4x4 matrix of complex fractionally spaced FIRs, removes the
+residual carrier phase of each output stream with a decision-directed
+phase-locked loop, slices to 1024-QAM and adapts every tap by LMS from the
+slicer error. It is an ASAP7 hard macro clocked at 1.5 GHz, which is 16
+times the 93.75 MBd symbol rate, so all four streams of one symbol are
+processed in a frame of 16 enabled cycles.
+
+Ports and registers are given in the interface description
+(``doc/interface.rst``). This document gives the function, the number
+formats, the frame schedule and the behaviour at resets, enable gaps and
+irregular input. The reference model in ``model/`` implements the function
+bit-exactly at symbol level and is the arbiter wherever this text is less
+precise than a test needs.
+
+Function
+--------
+
+Stream ``j`` delivers the early sample ``x_j[2n]`` and the late sample
+``x_j[2n+1]`` of symbol ``n``. The FIR from input stream ``j`` to output
+stream ``i`` has ``TAPS`` taps ``w_ij[k]``, and the FIR output of stream
+``i`` is
+
+.. code-block:: text
+
+   y_i[n] = sum over j = 0..3 and k = 0..TAPS-1 of w_ij[k] * x_j[2n+1-k]
+
+Samples before the first symbol are zero. ``TAPS`` is 12 in the built
+design and may be set from 6 to 16.
+
+Each output is derotated by its stream's phasor, sliced, and the slicer
+error drives both the phase loop of that stream and the update of every
+tap of the four FIRs that feed the stream. Two loop delays are fixed by
+the architecture:
+
+- the update computed from symbol ``n`` is in every tap that filters
+  symbol ``n+2``;
+- the phase computed from symbol ``n`` derotates symbol ``n+1``.
+
+Number formats
+--------------
+
+All values are two's complement. ``round(v, s)`` means ``(v + 2^(s-1)) >> s``
+with an arithmetic shift, and ``round(v, 0) = v``. ``satN(v)`` limits ``v``
+to the range of an ``N``-bit signed number. Selecting the top bits of a
+value is not a rounding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - quantity
+     - bits
+     - definition
+   * - sample ``x``
+     - 10 I, 10 Q
+     - from ``smp_data``
+   * - tap ``w``
+     - 23 I, 23 Q
+     - 1.0 is ``2^21``; range -2.0 to just under 2.0
+   * - multiplier tap ``w12``
+     - 12 I, 12 Q
+     - bits 22 to 11 of ``w`` (``w >> 11``)
+   * - lane product ``P``
+     - 23 I, 23 Q
+     - ``PI = w12I*xI - w12Q*xQ``, ``PQ = w12I*xQ + w12Q*xI``
+   * - tree sum ``S``
+     - 27 I, 27 Q
+     - sum of the ``TAPS`` lane products of one cycle, never saturated
+   * - accumulator ``acc``
+     - 26 I, 26 Q
+     - ``acc = sat26(S)`` for ``j = 0``, then ``acc = sat26(acc + S)`` for
+       ``j = 1, 2, 3``
+   * - FIR output ``y``
+     - 13 I, 13 Q
+     - ``y = sat13(round(acc, 7))``
+   * - phase ``theta``
+     - 24, unsigned
+     - one turn is ``2^24``; wraps
+   * - frequency ``f``
+     - 24
+     - phase step per symbol, saturating
+   * - phasor ``(c, s)``
+     - 12, 12
+     - cosine and sine of ``theta`` from the sine table; 1.0 is 1024
+   * - equalized symbol ``z``
+     - 12 I, 12 Q
+     - ``zI = sat12(round(yI*c + yQ*s, 10))``,
+       ``zQ = sat12(round(yQ*c - yI*s, 10))``
+   * - decision index ``d``
+     - 5 I, 5 Q
+     - ``d = floor((z + 2048) / 128)``, that is ``{~z[11], z[10:7]}``
+   * - decision ``dec``
+     - 12 I, 12 Q
+     - ``dec = 128*d - 1984``
+   * - slicer error ``e``
+     - 8 I, 8 Q
+     - ``e = dec - z``, from -63 to 64
+   * - phase detector ``pd``
+     - 19
+     - ``pd = eI*decQ - eQ*decI``
+   * - error rotated back ``eb``
+     - 12 I, 12 Q
+     - ``ebI = sat12(round(eI*c - eQ*s, 6))``,
+       ``ebQ = sat12(round(eI*s + eQ*c, 6))``
+   * - tap update ``u``
+     - 23 I, 23 Q
+     - ``uI = round(ebI*xI + ebQ*xQ, STEP)``,
+       ``uQ = round(ebQ*xI - ebI*xQ, STEP)``; zero while ``FREEZE`` is set
+
+With identity taps, a sample of value ``x`` gives ``y = 8x``, so the
+1024-QAM grid with a spacing of 16 at the input (levels ±8 to ±248) lands on
+the slicer grid of spacing 128 (levels ±64 to ±1984).
+
+Tap update
+  For symbol ``n`` and every ``i``, ``j`` and ``k``:
+  ``w_ij[k] = sat23(w_ij[k] + u)`` with ``u`` computed from ``eb_i[n-2]``
+  and the sample ``x_j[2n-3-k]`` that the tap multiplied in symbol
+  ``n-2``. The updated tap filters symbol ``n``. Errors before symbol 0 are
+  zero.
+
+Phase loop
+  For stream ``i`` the phasor of ``theta_i[n]`` derotates ``y_i[n]`` and
+  rotates ``e_i[n]`` back. Then
+
+  .. code-block:: text
+
+     f_i[n+1]     = sat24(f_i[n] + round(pd_i[n], KI))
+     theta_i[n+1] = theta_i[n] + f_i[n+1] + round(pd_i[n], KP)   (mod 2^24)
+
+  After reset ``theta = 0``, ``f = 0`` and the phasor is ``(1024, 3)``, the
+  table's value for phase 0.
+
+Sine table
+  The quarter-wave table has 256 entries ``T[a] = floor(1024*sin(2*pi*(a +
+  0.5)/1024) + 0.5)``, from 3 to 1024, sampled at the centre of each
+  interval so that no rounding of the phase is needed. With ``q =
+  theta[23:22]`` and ``a = theta[21:14]``:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ``q``
+       - sine ``s``
+       - cosine ``c``
+     * - 0
+       - ``T[a]``
+       - ``T[255-a]``
+     * - 1
+       - ``T[255-a]``
+       - ``-T[a]``
+     * - 2
+       - ``-T[a]``
+       - ``-T[255-a]``
+     * - 3
+       - ``-T[255-a]``
+       - ``T[a]``
+
+Initial taps
+  After reset both halves of every tap memory hold identity taps:
+  ``w_ij[k] = 2^21`` (1.0) for ``i = j`` and ``k = c``, and 0 otherwise,
+  where the centre tap is ``c = 2*floor(TAPS/4) + 1`` (7 at ``TAPS = 12``).
+  The centre tap is an odd index, so it multiplies an early sample, and
+  ``y_i[n]`` then estimates the symbol sent ``(c-1)/2`` symbols earlier.
+
+Frame schedule
+--------------
+
+Cycles are counted over enabled cycles only. Phase ``p`` runs from 0 to 15
+in frame ``n``, and cycle ``16 + p`` of frame ``n`` is cycle ``p`` of frame
+``n+1``. In phase ``p`` the lanes process FIR ``(i, j)`` with ``j = p div 4``
+and ``i = p mod 4``. Lane ``k`` holds tap ``k`` of all sixteen FIRs, at word
+``4j + i`` (that is ``p``) of the active half of its tap memory.
+
+Lane and sum pipeline
+~~~~~~~~~~~~~~~~~~~~~
+
+For the FIR of phase ``p`` in frame ``n``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - stage
+     - cycle
+     - operation
+   * - U1
+     - ``p-2``
+     - four real products of the error register ``eb_i`` and the update
+       sample ``x_j[2n-3-k]``
+   * - U2
+     - ``p-1``
+     - combine into ``ebI*xI + ebQ*xQ`` and ``ebQ*xI - ebI*xQ``
+   * - U3, R
+     - ``p``
+     - ``round(., STEP)``, forced to zero while ``FREEZE`` is in force;
+       tap memory read of word ``{half, p}``
+   * - A
+     - ``p+1``
+     - ``w = sat23(read data + u)``; a pending readback captures ``w``
+   * - W, M1
+     - ``p+2``
+     - tap memory write of ``w`` to word ``{half, p}``; four real products
+       of ``w12`` and the FIR sample ``x_j[2n+1-k]``
+   * - M2
+     - ``p+3``
+     - combine into the lane product ``P``
+   * - S1, S2
+     - ``p+4``, ``p+5``
+     - adder tree over the lanes
+   * - ACC
+     - ``p+6``
+     - accumulate into output ``i``; for ``j = 3`` the register holds
+       ``acc_i[n]`` during ``p+7``
+
+The read half and the write half of phase ``p`` are fixed at stage R and
+travel with the data, so a save or restore that starts at a frame boundary
+also governs the two write-backs that fall into the next frame. A tap
+memory never sees a read and a write of one word in one cycle: the write
+at ``p+2`` is to word ``p`` and the read is of word ``p+2``. The settings
+``STEP`` and ``FREEZE`` are read at U3, in the frame of phase ``p``.
+
+Phase tracker pipeline
+~~~~~~~~~~~~~~~~~~~~~~
+
+For stream ``i`` and symbol ``n``, counted from the start of frame ``n``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - stage
+     - cycle
+     - operation
+   * - D0
+     - ``19+i``
+     - ``y = sat13(round(acc, 7))``
+   * - D1
+     - ``20+i``
+     - four products of ``y`` and the phasor
+   * - D2
+     - ``21+i``
+     - ``z``, rounded and saturated
+   * - SL
+     - ``22+i``
+     - ``d``, ``dec`` and ``e``
+   * - B1, P1
+     - ``23+i``
+     - products for ``eb`` and for ``pd``
+   * - B2, P2
+     - ``24+i``
+     - ``eb`` and ``pd``
+   * - X1, LF
+     - ``25+i``
+     - first broadcast register of ``eb``; ``f`` and the proportional term
+   * - X2, NCO
+     - ``26+i``
+     - second broadcast register of ``eb``, which reaches the lanes during
+       ``27+i``; ``theta``
+   * - T1, T2
+     - ``27+i``, ``28+i``
+     - sine table; the phasor for symbol ``n+1`` is in its register from
+       ``29+i``
+
+The phasor of symbol ``n`` is read at D1 (``20+i``) and B1 (``23+i``), and
+the phasor of ``n+1`` is written at ``28+i`` and first read at ``36+i``, so
+the phase loop closes with 7 cycles to spare.
+
+Loop budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - event, for output stream ``i``
+     - cycle from the start of frame ``n``
+   * - last product of ``y_i[n]`` (FIR ``(i, 3)``, ``p = 12+i``) leaves the lanes
+     - ``16+i``
+   * - ``acc_i[n]`` complete
+     - ``19+i``
+   * - ``e_i[n]`` complete
+     - ``23+i``
+   * - ``eb_i[n]`` at the lanes
+     - ``27+i``
+   * - last use of ``eb_i[n-1]``: U1 of FIR ``(i, 3)`` in frame ``n+1``
+     - ``26+i``
+   * - every lane loads ``eb_i[n]``: phase ``12+i`` of frame ``n+1``
+     - ``28+i``
+   * - first use of ``eb_i[n]``: U1 of FIR ``(i, 0)`` in frame ``n+2``
+     - ``30+i``
+   * - phasor for symbol ``n+1`` ready
+     - ``29+i``, needed at ``36+i``
+
+Each stream's error is loaded at its own phase because the four errors
+arrive three cycles apart, and no single phase lies between the last and
+first use of all four. Each load has one cycle of margin on both sides.
+
+Samples
+~~~~~~~
+
+Each lane keeps, for each input stream ``j``, one FIR sample and one update
+sample of 20 bits. Lane ``k`` with ``a = floor(k/2)`` needs, for frame
+``m``, the FIR sample ``x_j[2m+1-k]`` from the pair of symbol ``m - a`` and
+the update sample ``x_j[2m-3-k]`` from the pair of symbol ``m - a - 2``.
+Even lanes take the late sample of the pair and odd lanes the early one.
+The pairs of symbols ``m`` down to ``m - floor((TAPS-1)/2) - 2`` are
+needed, ``A = floor((TAPS-1)/2) + 3`` pairs (8 at ``TAPS = 12``, 10 at 16).
+
+Stream ``j`` has a sample bus of one pair. Counted from the start of frame
+``m``, the pair of age ``a`` (symbol ``m - a``) is on the bus during cycle
+``4j - 2 - a``, and the lanes that need it load it at the end of that
+cycle. The use windows, counted at the stage that reads each register, and
+the load cycles are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - register of lane ``k``, stream ``j``
+     - read in frame ``m-1`` until
+     - read in frame ``m`` from
+     - loaded at the end of
+   * - FIR sample (read at M1)
+     - ``4j - 11``
+     - ``4j + 2``
+     - ``4j - 2 - a``
+   * - update sample (read at U1)
+     - ``4j - 15``
+     - ``4j - 2``
+     - ``4j - 4 - a``
+
+Every lane asserts that no sample register is loaded inside its use window.
+
+The sample memory of stream ``j`` is a circular buffer of 32 pairs at
+address ``symbol mod 32``. For frame ``m`` it reads age ``a = 1 .. A-1`` at
+cycle ``4j - 4 - a`` into the bus register, and writes the newest pair
+(symbol ``m``) at cycle ``4j - 4``. The newest pair goes to the bus from
+the newest-pair register. That is at most 10 accesses in 16 cycles, and
+none coincide.
+
+Input and frame alignment
+-------------------------
+
+``smp_valid``, ``smp_data`` and ``smp_en`` are registered at the port every
+cycle. The registered enable ``en`` holds, during the cycle in which it is
+low, every register, accumulator, loop state and memory of the symbol
+datapath: none of them changes at the end of that cycle. It is not
+pipelined.
+
+The holding register takes the registered pair whenever the registered
+valid is high, whatever the enable, and sets its full flag. At phase 11 of
+frame ``m-1`` the take copies the holding register into the newest-pair
+register as symbol ``m`` and clears the flag. A take and a valid in the
+same cycle take the old pair and keep the new one, with the flag set.
+
+- A take that finds the flag clear uses the pair left in the holding
+  register, which repeats the previous symbol, and increments ``MISSED``.
+- A valid that finds the flag set and no take in that cycle overwrites the
+  pair and increments ``OVERRUN``. The older pair is lost.
+
+After init the scheduler waits for the first registered valid. The first
+enabled cycle after it is phase 0 of frame -1, a priming frame in which
+the lanes and the sample memories run but no product reaches the phase
+trackers and no symbol is presented. Frame 0 processes the first pair.
+While the scheduler waits, the settings are copied continuously, so a
+setting written before traffic is in force from frame 0.
+
+In the reference model the valid of pair ``q`` is placed at enabled cycle
+``V_q``, counted from phase 0 of frame -1, meaning that the pair is in the
+holding register before that cycle executes. The take for frame ``m`` is
+enabled cycle ``16m + 11``. The first pair has ``V_0 = 0`` and a pair sent
+every 16 enabled cycles has ``V_q = 16q``.
+
+Output
+------
+
+The symbol register loads ``z`` and ``d`` of all four streams of symbol
+``n`` at the end of cycle 26 of frame ``n`` (phase 10 of frame ``n+1``).
+``sym_valid`` is the valid register ANDed with the registered enable, so it
+is high for exactly one enabled cycle per symbol, phase 11 of frame
+``n+1``, and a symbol held through a stall is presented once. The symbol
+rate is one symbol per stream every 16 enabled cycles.
+
+Settings, save, restore and readback
+------------------------------------
+
+The register file is on ``clk`` and is not held by the enable. Its
+settings (``STEP``, ``FREEZE``, ``KP``, ``KI``) are copied into registers
+of the datapath at the end of phase 15 of each frame, and are in force for
+the whole next frame ``F``. A setting in force in frame ``F`` governs the
+tap updates into the taps that filter symbol ``F`` (``STEP``, ``FREEZE``,
+read at U3) and the loop update from symbol ``F-1`` that gives
+``theta[F]`` (``KP``, ``KI``, read at phase ``9+i`` and ``10+i`` of frame
+``F``, which are cycles ``25+i`` and ``26+i`` of frame ``F-1``).
+
+Each tap memory holds two halves of 16 words. The bank bit selects the
+active half, and the other holds the saved taps. Save and restore are
+requested through ``COMMAND`` and act on all lanes in the frame that
+follows the next frame boundary.
+
+- Normal frame: read the active half, write the adapted taps to it.
+- Save frame: read the active half, write the adapted taps to the other
+  half, then flip the bank bit. The new saved half holds the taps from
+  before that frame's update, and no update is lost.
+- Restore frame: read the saved half, adapt those taps and write them to
+  the active half. The saved half is unchanged.
+
+If both requests are pending at a boundary, the restore is done first and
+the save stays pending for the next frame.
+
+A readback names lane ``k`` and FIR ``p``. The request carries its lane and
+FIR number to the lanes, and lane ``k`` captures ``w`` at stage A of phase
+``p``: the tap that filters the symbol of that frame. The captured data
+returns with the lane and FIR number, and the register file accepts it only
+while a readback of exactly that tap is pending, so a completion of an
+abandoned request is discarded. A readback completes within 16 enabled
+cycles of running frames and a fixed pipeline delay of the request reaching
+the lanes. While the enable is low or before the first valid it waits. A
+new request replaces a pending one.
+
+Init
+----
+
+Memory contents are unknown at power-up. When the synchronized core reset
+ends, the scheduler writes identity taps to both halves of every tap memory
+and zeros to every sample memory, one word a cycle, in 32 cycles that do
+not wait for the enable. The block is ready when init ends. Until then
+``smp_valid`` is ignored, ``sym_valid`` is low and the AXI port accepts no
+transfer.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each
+is asserted asynchronously into the first two stages of its synchronizer
+and released through them, and two more plain stages follow, so that both
+assertion and release reach the logic on a clock edge of the domain's own
+clock. Every other register takes the synchronized reset as a synchronous
+input.
+
+Core reset alone (``rst_n``)
+  Everything on ``clk`` is reset: the datapath, the scheduler, the
+  register file with its settings and counters, and the request side of
+  the AXI handshake. Init then runs and the scheduler waits for a first
+  valid. The AXI engine stays out of reset. It accepts no new transfer
+  while the core is in reset or init, ends every accepted access that has
+  no response yet with ``SLVERR`` (a read returns zero data), and keeps a
+  response that is already valid until the host takes it.
+
+AXI reset alone (``aresetn``)
+  The AXI engine is reset and drops any access in progress, with no
+  response. The register file keeps its settings and the equalizer runs on.
+  A register write that reached the register file before the reset took
+  effect is applied; one that did not is lost. A pending readback stays
+  pending and completes.
+
+While either domain is in reset or the core is initializing, the AXI port
+holds ``AWREADY``, ``WREADY`` and ``ARREADY`` low, so the port opens a fixed
+number of cycles after both resets end.
+
+Clocks
+------
+
+``clk`` (1.5 GHz, 0.6667 ns) clocks everything but the AXI4-Lite engine,
+which runs on ``aclk`` (750 MHz, 1.3333 ns). ``aclk`` is ``clk`` divided by two
+on the chip, with rising edges aligned at the block's pins, so the engine
+and the register file talk through registers timed as synchronous paths
+with no synchronizer. The chip must deliver the two pins within 30 ps of
+each other at every corner. The block's constraints add these 30 ps to the
+setup and hold uncertainty of every path between the two clocks, and chip
+sign-off must check the pin skew at the slow and fast corners.
+
+Every register group of the symbol datapath sits behind a clock gate
+(``meq_icg``). A gate's enable is the registered enable ANDed with the
+group's own enable, ORed with the synchronized reset and the init state,
+so that reset and init complete whatever the interpolator does. The tap and
+sample memories are clocked through gates of the same kind, and their
+write enables are low during reset.
+
+Test
+----
+
+Every flip-flop except the first two stages of each reset synchronizer is a
+scan flip-flop, in 8 chains. Chains 0 to 6 hold ``clk`` registers and chain
+7 the ``aclk`` registers, so no chain mixes the clocks, and no chain ends on
+a synchronizer's first stage. In mode ``shift``, ``scan_en`` is 1, both
+clocks run at 4 ns and every clock gate is open through its test enable.
+ASAP7's scan flip-flop has an inverting output, so a chain inverts the
+data once per flip-flop.
