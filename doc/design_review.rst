@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and worked from the statement of work and the plan alone. A second
+reading of the plan later added four cases (S1 to S4). Each finding below
+is a failing case that held for the plan as written, the fix that the
+specification now carries, and the test or run that would fail on the
+fault. Testbench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 25 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - All four errors latched at one phase. Stream 3's error arrives at
+       cycle 30 while FIR (0,0) of the next frame but one starts its update
+       at cycle 30, so FIRs (0,0) and (1,0) adapt with a stale error.
+     - high
+     - Each stream's error is loaded at its own phase ``12+i`` of frame
+       ``n+1``, between its last and first use.
+     - Lane assertion on the load phase; ``workload`` bit-exact with a
+       nonzero step; ``events`` reads back FIR (0,0) taps against the model.
+   * - R2
+     - With ``smp_en`` low through a core reset, gated registers see no
+       edge and keep power-up values.
+     - high
+     - The synchronized reset and the init state are ORed into every clock
+       gate enable; memory write enables are low in reset.
+     - ``idle_reset``; four-state simulation with ``smp_en`` low through
+       reset and 200 cycles after.
+   * - R3
+     - Init waited for the enable and the AXI port waited for init, so
+       releasing reset with the interpolator stopped left the port closed.
+     - high
+     - Init takes 32 cycles whatever the enable; the register file and AXI
+       engine are not held; settings reach the datapath at a frame boundary.
+     - ``idle_reset`` (access in the first cycle after reset, watchdog,
+       write inside a 10-cycle enable gap).
+   * - R4
+     - A save frame copied taps without adapting them, losing one update.
+     - high
+     - A bank bit selects the active half; save writes the adapted taps to
+       the other half and flips the bit; restore adapts the saved taps.
+     - ``events`` (save and restore in traffic, bit-exact, then readback).
+   * - R5
+     - Sample registers reloaded inside their use window, counted at the
+       wrong stage, so lanes 0 and 1 took symbol ``n+1`` too early.
+     - medium
+     - Windows counted at the reading stage and tabulated in the
+       specification.
+     - Lane assertions on every load; ``workload`` bit-exact.
+   * - R6
+     - A valid in an enable-low cycle was lost; nothing aligned the frame to
+       the first valid.
+     - medium
+     - The holding register loads on valid alone with a full flag; the
+       first valid starts frame -1; missing and overwritten pairs are
+       counted and defined.
+     - ``valid`` and ``gaps`` bit-exact, with ``MISSED`` and ``OVERRUN``.
+   * - R7
+     - The tap memory view's own clock energy (about 8 mW) plus the
+       specified 2.5 mW counted memory power about three times over.
+     - medium
+     - Sign-off reads run-time copies of the memory views without internal
+       power.
+     - Sign-off power and IR run on the routed layout: macro power and each
+       memory's line in the instance report.
+   * - R8
+     - A flat 82,000-cell run was estimated at two hours per landing.
+     - medium
+     - None in the plan: the estimate rested on the open flow's run times.
+     - The CI flow's run time, recorded in the run records.
+   * - R9
+     - The enable budget was stated as 490 ps of nominal delay; recomputed,
+       it is about 425 ps.
+     - low
+     - Budget restated; at most one buffer level below each gate.
+     - Enable report at SS and FF after clock tree synthesis.
+   * - R10
+     - For odd ``TAPS`` the pair range ``n - TAPS/2`` was one pair short.
+     - low
+     - The range is ``n+1`` down to ``n - ceil(TAPS/2)`` (in the
+       specification, ``A = floor((TAPS-1)/2) + 3`` pairs for a frame).
+     - Model against RTL at ``TAPS = 7``, outside the signed-off bench.
+   * - R11
+     - At ``TAPS = 16`` the imaginary sum of one cycle reaches ``2^25``,
+       beyond a 26-bit register.
+     - low
+     - The tree is 27 bits; the accumulator saturates at 26.
+     - Directed model check at ``TAPS = 16`` with full-scale taps and
+       samples.
+   * - S1
+     - An asynchronous AXI reset assertion reaches the address and strobe
+       registers of the engine at different times; the register file, not
+       in reset, writes the data to address 0.
+     - high
+     - Each synchronizer has two plain stages after its asynchronously
+       cleared ones, so assertion is synchronous too, and timed.
+     - Sign-off crossings (the raw reset reaches only synchronizers);
+       ``axi_reset`` reads every setting back after a reset in mid-write.
+   * - S2
+     - A core reset alone while a readback is pending leaves the AXI engine
+       waiting for a reply that never comes.
+     - high
+     - A core reset ends every accepted, unanswered access with ``SLVERR``.
+     - ``core_reset`` with a readback pending.
+   * - S3
+     - A readback abandoned while the enable is low completes later and is
+       returned as the data of the next readback.
+     - medium
+     - The completion carries its lane and FIR number and is accepted only
+       for the pending request.
+     - ``readback``.
+   * - S4
+     - ``clk`` to ``aclk`` paths are signed off with no allowance for skew
+       between the two clock pins; 30 ps of skew breaks hold by 20 ps.
+     - medium
+     - The chip must deliver the pins within 30 ps; the constraints add 30
+       ps to setup and hold uncertainty between the clocks.
+     - Sign-off timing with those constraints at SS and FF; the integration
+       notes ask chip sign-off to check the pin skew.
+
+The first review found sound: sample memory accesses fit the free cycles at
+every ``TAPS``, tap memory ports never see a read and a write of one word in
+a cycle, the phase loop closes with 7 cycles to spare, ``sym_valid`` is
+presented once per held symbol, and the outline, pin counts, port and scan
+budgets.
