@@ -1,0 +1,24 @@
+module meq_sync (
+  input  logic clk,
+  input  logic reset_n_async,
+  output logic reset
+);
+
+  logic [1:0] released;
+  logic       settle;
+
+  // asynchronous assertion, synchronous release
+  always_ff @(posedge clk or negedge reset_n_async)
+    if (!reset_n_async)
+      released <= 2'b00;
+    else
+      released <= {released[0], 1'b1};
+
+  // The plain stages move the assertion onto a clock edge as well, so that
+  // every register enters reset in the same cycle.
+  always_ff @(posedge clk) begin
+    settle <= ~released[1];
+    reset  <= settle;
+  end
+
+endmodule
