@@ -120,8 +120,12 @@ The engine serves one access at a time.
 - An address that no register uses is answered ``SLVERR``, with read data
   zero.
 - While either domain is in reset or the core is initializing, no transfer
-  is accepted. An access that was accepted but has no response when the
+  is accepted (from the second ``aclk`` edge after the synchronized core
+  reset asserts). An access that was accepted but has no response when the
   core is reset ends with ``SLVERR``, and a read then returns zero.
+- A read takes two ``aclk`` cycles from ``ARVALID`` to ``RVALID`` and a write
+  two from ``AWVALID`` and ``WVALID`` to ``BVALID``, so the port serves one
+  access every two cycles.
 
 Registers
 ---------
@@ -169,7 +173,8 @@ Registers
    * - 0x1C
      - ``EVENTS``
      - RO, write clears
-     - ``[15:0]`` ``MISSED``, ``[31:16]`` ``OVERRUN``, each saturating at 0xFFFF
+     - ``[15:0]`` ``MISSED``, ``[31:16]`` ``OVERRUN``, each saturating at
+       0xFFFF; a write clears the bytes whose ``WSTRB`` bit is set
    * - 0x20
      - ``TAP_SELECT``
      - RW

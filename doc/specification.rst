@@ -161,6 +161,13 @@ Sine table
        - ``-T[255-a]``
        - ``T[a]``
 
+Start-up
+  The outputs before the first pair reaches the centre tap are processed
+  like any other: ``z = 0`` gives the decision index 16 and an error of 64 in
+  I and Q, which adapts the taps from frame 2 on. The phase loop is
+  decision-directed and pulls in from a residual phase of about 0.01 rad,
+  so coarse carrier acquisition belongs upstream.
+
 Initial taps
   After reset both halves of every tap memory hold identity taps:
   ``w_ij[k] = 2^21`` (1.0) for ``i = j`` and ``k = c``, and 0 otherwise,
@@ -374,8 +381,10 @@ setting written before traffic is in force from frame 0.
 In the reference model the valid of pair ``q`` is placed at enabled cycle
 ``V_q``, counted from phase 0 of frame -1, meaning that the pair is in the
 holding register before that cycle executes. The take for frame ``m`` is
-enabled cycle ``16m + 11``. The first pair has ``V_0 = 0`` and a pair sent
-every 16 enabled cycles has ``V_q = 16q``.
+enabled cycle ``16m + 11``. The first pair has ``V_0 = 0``, ``V_q`` rises
+strictly, and a pair sent every 16 enabled cycles has ``V_q = 16q``. A pair
+with ``V_q = 16m + 11`` is taken for frame ``m``, and one with ``V_q = 16m +
+12`` (a valid in the take cycle) for frame ``m+1``.
 
 Output
 ------
@@ -462,13 +471,19 @@ AXI reset alone (``aresetn``)
 
 While either domain is in reset or the core is initializing, the AXI port
 holds ``AWREADY``, ``WREADY`` and ``ARREADY`` low, so the port opens a fixed
-number of cycles after both resets end.
+number of cycles after both resets end. The engine sees the core's state
+through a register, so from the second ``aclk`` edge after the synchronized
+core reset asserts until init ends no transfer is accepted. An access
+accepted before that point ends with ``SLVERR``.
 
 Clocks
 ------
 
-``clk`` (1.5 GHz, 0.6667 ns) clocks everything but the AXI4-Lite engine,
-which runs on ``aclk`` (750 MHz, 1.3333 ns). ``aclk`` is ``clk`` divided by two
+``clk`` (1.5 GHz) clocks everything but the AXI4-Lite engine, which runs
+on ``aclk`` (750 MHz). The constraints give ``clk`` a period of 666.65 ps and
+``aclk`` exactly twice that, within the specified 0.6667 ns and 1.3333 ns,
+because periods that are not an exact ratio make the timer pair edges 0.1 ps
+apart. ``aclk`` is ``clk`` divided by two
 on the chip, with rising edges aligned at the block's pins, so the engine
 and the register file talk through registers timed as synchronous paths
 with no synchronizer. The chip must deliver the two pins within 30 ps of
