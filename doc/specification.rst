@@ -405,8 +405,9 @@ of the datapath at the end of phase 15 of each frame, and are in force for
 the whole next frame ``F``. A setting in force in frame ``F`` governs the
 tap updates into the taps that filter symbol ``F`` (``STEP``, ``FREEZE``,
 read at U3) and the loop update from symbol ``F-1`` that gives
-``theta[F]`` (``KP``, ``KI``, read at phase ``9+i`` and ``10+i`` of frame
-``F``, which are cycles ``25+i`` and ``26+i`` of frame ``F-1``).
+``theta[F]`` (``KP``, ``KI``, sampled at D0 and used at LF, phases ``3+i``
+and ``9+i`` of frame ``F``, which are cycles ``19+i`` and ``25+i`` of frame
+``F-1``).
 
 Each tap memory holds two halves of 16 words. The bank bit selects the
 active half, and the other holds the saved taps. Save and restore are
@@ -494,7 +495,9 @@ sign-off must check the pin skew at the slow and fast corners.
 Every register group of the symbol datapath sits behind a clock gate
 (``meq_icg``). A gate's enable is the registered enable ANDed with the
 group's own enable, ORed with the synchronized reset and the init state,
-so that reset and init complete whatever the interpolator does. The tap and
+so that reset and init complete whatever the interpolator does. A
+register group with nothing to initialize takes init like reset, so that a
+gate opened by init loads no value from the idle pipeline. The tap and
 sample memories are clocked through gates of the same kind, and their
 write enables are low during reset.
 
