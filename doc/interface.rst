@@ -75,7 +75,8 @@ Ports
    * - ``scan_out[7:0]``
      - out
      -
-     - scan chain outputs, 0 in functional mode
+     - scan chain outputs; each follows the last flip-flop of its chain, and
+       the RTL ties them to 0 until the chains are stitched
 
 The AXI ports are ``s_axi_awaddr[7:0]``, ``s_axi_awvalid``, ``s_axi_awready``,
 ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``,

@@ -339,7 +339,7 @@ module meq_pll (
 
   // a symbol must not start while the previous one is still in the loop,
   // because its D1 would read the phasor before T2 has written it
-  assert property (@(posedge clk) disable iff (clear)
+  assert property (@(posedge clk) disable iff (clear !== 1'b0)
     !(en && acc_valid && (at_d1 || at_d2 || at_sl || at_b1 || at_b2 || at_x1 || at_x2 || at_t1 || at_t2)));
 
 endmodule
