@@ -1,0 +1,1550 @@
+module amberjack_meq_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam logic [7:0] ID_ADDRESS         = 8'h00;
+  localparam logic [7:0] CONTROL_ADDRESS    = 8'h04;
+  localparam logic [7:0] STEP_ADDRESS       = 8'h08;
+  localparam logic [7:0] LOOP_ADDRESS       = 8'h0C;
+  localparam logic [7:0] COMMAND_ADDRESS    = 8'h10;
+  localparam logic [7:0] STATUS_ADDRESS     = 8'h14;
+  localparam logic [7:0] SYMBOLS_ADDRESS    = 8'h18;
+  localparam logic [7:0] EVENTS_ADDRESS     = 8'h1C;
+  localparam logic [7:0] TAP_SELECT_ADDRESS = 8'h20;
+  localparam logic [7:0] TAP_I_ADDRESS      = 8'h24;
+  localparam logic [7:0] TAP_Q_ADDRESS      = 8'h28;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam logic [31:0] RESET_CONTROL = 32'h0000_0000;
+  localparam logic [31:0] RESET_STEP    = 32'h0000_000C;
+  localparam logic [31:0] RESET_LOOP    = 32'h0000_0B04;
+
+  localparam logic [31:0] STATUS_READY       = 32'h01;
+  localparam logic [31:0] STATUS_RUNNING     = 32'h02;
+  localparam logic [31:0] STATUS_BANK        = 32'h04;
+  localparam logic [31:0] STATUS_TAP_VALID   = 32'h08;
+  localparam logic [31:0] STATUS_TAP_PENDING = 32'h10;
+
+  localparam int FRAME        = 16;
+  localparam int TAKE_PHASE   = 11;
+  localparam int FIRST_OUTPUT = 43;
+  localparam int TAP_ONE      = 1 << 21;
+
+  localparam int MAX_PAIRS  = 8192;
+  localparam int MAX_EVENTS = 256;
+  localparam int MAX_TAPS   = 16;
+
+  // the port stays shut at least this long after a core reset ends
+  localparam int INIT_CYCLES = 32;
+
+  logic         clk = 1'b0;
+  logic         aclk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         aresetn = 1'b0;
+  logic         smp_valid = 1'b0;
+  logic [159:0] smp_data = '0;
+  logic         smp_en = 1'b0;
+  logic         sym_valid;
+  logic [135:0] sym_data;
+  logic [7:0]   s_axi_awaddr = '0;
+  logic         s_axi_awvalid = 1'b0;
+  logic         s_axi_awready;
+  logic [31:0]  s_axi_wdata = '0;
+  logic [3:0]   s_axi_wstrb = '0;
+  logic         s_axi_wvalid = 1'b0;
+  logic         s_axi_wready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready = 1'b0;
+  logic [7:0]   s_axi_araddr = '0;
+  logic         s_axi_arvalid = 1'b0;
+  logic         s_axi_arready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  amberjack_meq dut (.*);
+
+  // clocks
+
+  real period_ns = 0.6667;
+
+  initial begin
+    int  period_ps;
+    real high_ns;
+    real low_ns;
+
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    high_ns = (period_ps / 2) / 1000.0;
+    low_ns = (period_ps - period_ps / 2) / 1000.0;
+
+    // aclk toggles on every rising clk edge, so its rising edges are aligned
+    forever begin
+      #(low_ns);
+      clk = 1'b1;
+      aclk = ~aclk;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // failures
+
+  int    failures = 0;
+  int    cycle = 0;
+  int    watchdog_cycles = 200000;
+  string test_name = "workload";
+
+  task automatic finish_bench();
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d checks failed in test %s", failures, test_name);
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    failures++;
+    $display("BENCH FAIL %s (cycle %0d)", message, cycle);
+    $error("%s", message);
+    if (failures >= 20)
+      finish_bench();
+  endtask
+
+  // random numbers of the bench's own, so that every simulator draws the same gaps
+
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned draw();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int draw_range(input int low, input int high);
+    return low + int'(draw() % (high - low + 1));
+  endfunction
+
+  // vectors
+
+  int taps = 0;
+  int centre = 0;
+
+  logic [191:0] input_words [MAX_PAIRS];
+  logic [135:0] expect_words [MAX_PAIRS];
+  logic [95:0]  event_words [MAX_EVENTS];
+  logic [45:0]  tap_words [MAX_TAPS * 16];
+  logic [31:0]  count_words [1];
+
+  int pair_count = 0;
+  int symbol_count = 0;
+  int event_count = 0;
+
+  function automatic int pair_time(input int q);
+    return int'(input_words[q][191:160]);
+  endfunction
+
+  task automatic load_case(input string name);
+    string directory;
+
+    directory = $sformatf("tests/cases/taps%0d/%s", taps, name);
+    foreach (input_words[q]) input_words[q] = '1;
+    foreach (expect_words[n]) expect_words[n] = '1;
+    foreach (event_words[e]) event_words[e] = '1;
+    foreach (tap_words[t]) tap_words[t] = '1;
+    count_words[0] = '0;
+
+    $readmemh({directory, "/input.hex"}, input_words);
+    $readmemh({directory, "/expect.hex"}, expect_words);
+    $readmemh({directory, "/events.hex"}, event_words);
+    $readmemh({directory, "/taps.hex"}, tap_words);
+    $readmemh({directory, "/count.hex"}, count_words);
+
+    pair_count = 0;
+    while (pair_count < MAX_PAIRS && input_words[pair_count][191:160] !== 32'hFFFF_FFFF)
+      pair_count++;
+    event_count = 0;
+    while (event_count < MAX_EVENTS && event_words[event_count] !== '1)
+      event_count++;
+    symbol_count = int'(count_words[0]);
+
+    if (pair_count == 0 || pair_count == MAX_PAIRS)
+      fail($sformatf("%s/input.hex holds %0d pairs", directory, pair_count));
+    if (symbol_count == 0 || symbol_count > MAX_PAIRS || expect_words[symbol_count - 1] === '1)
+      fail($sformatf("%s: count.hex gives %0d symbols that expect.hex does not hold", directory, symbol_count));
+    if (pair_time(0) != 0)
+      fail($sformatf("%s: the first pair has V = %0d", directory, pair_time(0)));
+    for (int q = 1; q < pair_count; q++)
+      if (pair_time(q) <= pair_time(q - 1))
+        fail($sformatf("%s: V of pair %0d does not increase", directory, q));
+    $display("case %s: %0d pairs, %0d symbols, %0d register writes", directory, pair_count, symbol_count,
+             event_count);
+  endtask
+
+  // sample port driver
+  //
+  // A pair with valid cycle V must reach the port register in a cycle that lies between enabled cycle V-1
+  // (inclusive) and enabled cycle V (exclusive). Any such cycle gives the same take.
+
+  bit traffic_on = 1'b0;
+  bit gaps_on = 1'b0;
+  bit idle_enable = 1'b1;
+  bit started = 1'b0;
+  bit hold_on = 1'b0;
+  int hold_at = 0;
+  bit holding = 1'b0;
+  int next_pair = 0;
+  int pair_limit = 0;
+  int next_cycle = 0;
+  int gap_left = 0;
+  int gap_chance = 24;
+  bit junk_valids = 1'b0;
+  int extra_valids = 0;
+
+  // cycle that the port registers hold now, and the one before
+  bit now_enable = 1'b0;
+  bit now_started = 1'b0;
+  int now_cycle = 0;
+  bit last_enable = 1'b0;
+  bit last_started = 1'b0;
+  int last_cycle = 0;
+
+  // holding register and event counters as the block must count them
+  bit pair_flag = 1'b0;
+  int missed_count = 0;
+  int overrun_count = 0;
+  int case_missed = 0;
+  int case_overrun = 0;
+  int stalled_valids = 0;
+
+  function automatic bit gap_enable();
+    int kind;
+
+    if (gap_left > 0) begin
+      gap_left--;
+      return 1'b0;
+    end
+    if (draw() % gap_chance == 0) begin
+      kind = draw_range(0, 99);
+      if (kind < 55)
+        gap_left = draw_range(1, 3);
+      else if (kind < 85)
+        gap_left = draw_range(4, 20);
+      else if (kind < 97)
+        gap_left = draw_range(21, 100);
+      else
+        gap_left = draw_range(150, 500);
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic drive_sample_port();
+    bit           enable;
+    bit           valid;
+    bit           take;
+    bit           stay;
+    int           window;
+    logic [159:0] data;
+
+    last_enable = now_enable;
+    last_started = now_started;
+    last_cycle = now_cycle;
+
+    enable = idle_enable;
+    valid = 1'b0;
+    data = gaps_on ? {draw(), draw(), draw(), draw(), draw()} : smp_data;
+    holding = 1'b0;
+
+    if (traffic_on && !started) begin
+      if (hold_on)
+        enable = 1'b0;
+      else if (gaps_on)
+        enable = gap_enable();
+      else
+        enable = 1'b1;
+      valid = 1'b1;
+      data = input_words[0][159:0];
+      next_pair = 1;
+    end else if (traffic_on) begin
+      if (next_pair < pair_limit && pair_time(next_pair) < next_cycle)
+        fail($sformatf("bench missed the valid window of pair %0d", next_pair));
+      stay = next_pair < pair_limit && pair_time(next_pair) == next_cycle;
+      if (hold_on && next_cycle >= hold_at) begin
+        enable = 1'b0;
+        holding = 1'b1;
+      end else if (stay) begin
+        enable = 1'b0;
+      end else if (gaps_on) begin
+        enable = gap_enable();
+      end else begin
+        enable = 1'b1;
+      end
+      window = next_cycle + int'(enable);
+      if (next_pair < pair_limit && pair_time(next_pair) == window
+          && (!gaps_on || holding || draw() % 4 != 0)) begin
+        valid = 1'b1;
+        data = input_words[next_pair][159:0];
+        next_pair++;
+      end else if (holding && extra_valids > 0) begin
+        valid = 1'b1;
+        data = {draw(), draw(), draw(), draw(), draw()};
+        extra_valids--;
+      end
+    end else if (junk_valids) begin
+      valid = draw() % 2 == 1;
+      data = {draw(), draw(), draw(), draw(), draw()};
+    end
+
+    // counters of the holding register
+    take = traffic_on && started && enable && next_cycle % FRAME == TAKE_PHASE;
+    if (traffic_on) begin
+      if (take && !pair_flag)
+        missed_count++;
+      if (valid && pair_flag && !take)
+        overrun_count++;
+      pair_flag = valid || (pair_flag && !take);
+      if (take && next_cycle == FRAME * (symbol_count - 1) + TAKE_PHASE) begin
+        case_missed = missed_count;
+        case_overrun = overrun_count;
+      end
+      if (valid && !enable)
+        stalled_valids++;
+    end
+
+    now_enable = enable;
+    now_started = traffic_on && started;
+    now_cycle = next_cycle;
+    if (now_started && enable)
+      next_cycle++;
+    if (traffic_on)
+      started = 1'b1;
+
+    smp_en = enable;
+    smp_valid = valid;
+    smp_data = data;
+  endtask
+
+  // output monitor
+
+  bit           outputs_known = 1'b0;
+  bit           stable_check = 1'b0;
+  logic [135:0] held_data = '0;
+  int           out_seen = 0;
+  int           out_limit = 0;
+  int           symbols_seen = 0;
+  int           first_out_cycle = 0;
+  int           last_out_cycle = 0;
+  int           timed_outputs = 0;
+
+  function automatic string symbol_fields(input logic [33:0] word);
+    return $sformatf("z (%0d, %0d) d (%0d, %0d)", $signed(word[11:0]), $signed(word[23:12]), word[28:24],
+                     word[33:29]);
+  endfunction
+
+  task automatic check_outputs();
+    bit expected;
+    int n;
+
+    if (outputs_known) begin
+      if ($isunknown({sym_valid, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+        fail($sformatf("unknown control output: sym_valid %b awready %b wready %b arready %b bvalid %b rvalid %b",
+                       sym_valid, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+    end
+
+    expected = now_started && now_enable && now_cycle % FRAME == TAKE_PHASE && now_cycle >= FIRST_OUTPUT;
+    if (outputs_known && sym_valid !== expected)
+      fail($sformatf("sym_valid is %b in enabled cycle %0d (enable %b, traffic %b), expected %b", sym_valid,
+                     now_cycle, now_enable, now_started, expected));
+
+    if (sym_valid === 1'b1)
+      symbols_seen++;
+
+    if (sym_valid === 1'b1 && expected) begin
+      n = (now_cycle - FIRST_OUTPUT) / FRAME;
+      if (n != out_seen)
+        fail($sformatf("symbol %0d presented where symbol %0d was due", n, out_seen));
+      if (n < out_limit) begin
+        if (sym_data !== expect_words[n]) begin
+          for (int i = 0; i < 4; i++)
+            if (sym_data[34 * i +: 34] !== expect_words[n][34 * i +: 34])
+              fail($sformatf("symbol %0d stream %0d: %s, expected %s", n, i, symbol_fields(sym_data[34 * i +: 34]),
+                             symbol_fields(expect_words[n][34 * i +: 34])));
+        end
+        if (timed_outputs == 0)
+          first_out_cycle = cycle;
+        last_out_cycle = cycle;
+        timed_outputs++;
+      end
+      out_seen++;
+      held_data = sym_data;
+      stable_check = 1'b1;
+    end else if (stable_check && sym_data !== held_data) begin
+      if (!(last_started && last_enable && last_cycle % FRAME == TAKE_PHASE - 1))
+        fail($sformatf("sym_data changed between symbols, after enabled cycle %0d", last_cycle));
+      held_data = sym_data;
+    end
+  endtask
+
+  always @(negedge clk) begin
+    cycle++;
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+      finish_bench();
+    end
+    check_outputs();
+    drive_sample_port();
+  end
+
+  // AXI4-Lite master
+  //
+  // Inputs change on a falling clk edge in the high half of aclk, and outputs are sampled on the falling
+  // clk edge just before the rising aclk edge, where they hold the values of that edge.
+
+  int  axi_limit = 3000;
+  bit  write_outstanding = 1'b0;
+  bit  read_outstanding = 1'b0;
+  bit  port_closed = 1'b0;
+  int  edges = 0;
+  int  accept_edge = 0;
+  int  response_edge = 0;
+
+  always @(posedge clk)
+    edges++;
+
+  task automatic drive_point();
+    @(negedge clk);
+    while (aclk !== 1'b1)
+      @(negedge clk);
+  endtask
+
+  task automatic sample_point();
+    @(negedge clk);
+    while (aclk !== 1'b0)
+      @(negedge clk);
+  endtask
+
+  always @(negedge clk) begin
+    if (aclk === 1'b0 && outputs_known) begin
+      if (s_axi_bvalid === 1'b1 && !write_outstanding)
+        fail("BVALID without an accepted write");
+      if (s_axi_rvalid === 1'b1 && !read_outstanding)
+        fail("RVALID without an accepted read");
+    end
+    if (port_closed && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
+      fail($sformatf("port open during reset or init: awready %b wready %b arready %b", s_axi_awready, s_axi_wready,
+                     s_axi_arready));
+  end
+
+  task automatic offer_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobes);
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobes;
+    s_axi_wvalid = 1'b1;
+  endtask
+
+  task automatic wait_write_accept(output bit accepted);
+    accepted = 1'b0;
+    for (int waited = 0; waited < axi_limit; waited++) begin
+      sample_point();
+      if (s_axi_awready !== s_axi_wready)
+        fail($sformatf("AWREADY %b and WREADY %b differ", s_axi_awready, s_axi_wready));
+      if (s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
+        accepted = 1'b1;
+        accept_edge = edges;
+        write_outstanding = 1'b1;
+        return;
+      end
+    end
+    fail($sformatf("write to 0x%02h not accepted", s_axi_awaddr));
+  endtask
+
+  task automatic wait_write_response(output logic [1:0] response);
+    response = 2'bxx;
+    for (int waited = 0; waited < axi_limit; waited++) begin
+      sample_point();
+      if (s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1) begin
+        response = s_axi_bresp;
+        response_edge = edges;
+        drive_point();
+        s_axi_bready = 1'b0;
+        write_outstanding = 1'b0;
+        return;
+      end
+    end
+    fail($sformatf("write to 0x%02h not answered", s_axi_awaddr));
+  endtask
+
+  task automatic wait_read_accept(output bit accepted);
+    accepted = 1'b0;
+    for (int waited = 0; waited < axi_limit; waited++) begin
+      sample_point();
+      if (s_axi_arready === 1'b1) begin
+        accepted = 1'b1;
+        accept_edge = edges;
+        read_outstanding = 1'b1;
+        return;
+      end
+    end
+    fail($sformatf("read of 0x%02h not accepted", s_axi_araddr));
+  endtask
+
+  task automatic wait_read_response(output logic [31:0] data, output logic [1:0] response);
+    data = 'x;
+    response = 2'bxx;
+    for (int waited = 0; waited < axi_limit; waited++) begin
+      sample_point();
+      if (s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1) begin
+        data = s_axi_rdata;
+        response = s_axi_rresp;
+        response_edge = edges;
+        drive_point();
+        s_axi_rready = 1'b0;
+        read_outstanding = 1'b0;
+        return;
+      end
+    end
+    fail($sformatf("read of 0x%02h not answered", s_axi_araddr));
+  endtask
+
+  // settings as the bench expects them
+  logic [31:0] expected_control = RESET_CONTROL;
+  logic [31:0] expected_step = RESET_STEP;
+  logic [31:0] expected_loop = RESET_LOOP;
+  logic [31:0] expected_tap_select = '0;
+  bit          tap_select_known = 1'b0;
+
+  function automatic logic [31:0] merge(input logic [31:0] old, input logic [31:0] data, input logic [3:0] strobes,
+                                        input logic [31:0] used);
+    logic [31:0] value;
+
+    value = old;
+    for (int b = 0; b < 4; b++)
+      if (strobes[b])
+        value[8 * b +: 8] = data[8 * b +: 8];
+    return value & used;
+  endfunction
+
+  task automatic note_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                            input logic [1:0] response);
+    if (response !== OKAY)
+      return;
+    case (address & 8'hFC)
+      CONTROL_ADDRESS:    expected_control = merge(expected_control, data, strobes, 32'h1);
+      STEP_ADDRESS:       expected_step = merge(expected_step, data, strobes, 32'h1F);
+      LOOP_ADDRESS:       expected_loop = merge(expected_loop, data, strobes, 32'h1F1F);
+      TAP_SELECT_ADDRESS: begin
+        expected_tap_select = merge(expected_tap_select, data, strobes, 32'hF0F);
+        tap_select_known = 1'b1;
+      end
+      EVENTS_ADDRESS: begin
+        missed_count = 0;
+        overrun_count = 0;
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                           output logic [1:0] response);
+    bit accepted;
+
+    drive_point();
+    offer_write(address, data, strobes);
+    s_axi_bready = 1'b0;
+    wait_write_accept(accepted);
+    drive_point();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b1;
+    response = 2'bxx;
+    if (accepted)
+      wait_write_response(response);
+    note_write(address, data, strobes, response);
+  endtask
+
+  task automatic axi_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response);
+    bit accepted;
+
+    drive_point();
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b0;
+    wait_read_accept(accepted);
+    drive_point();
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b1;
+    data = 'x;
+    response = 2'bxx;
+    if (accepted)
+      wait_read_response(data, response);
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] data,
+                                input logic [3:0] strobes = 4'hF, input logic [1:0] expected = OKAY);
+    logic [1:0] response;
+
+    axi_write(address, data, strobes, response);
+    if (response !== expected)
+      fail($sformatf("write of 0x%08h to 0x%02h answered %b, expected %b", data, address, response, expected));
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] data,
+                               input logic [1:0] expected = OKAY);
+    logic [1:0] response;
+
+    axi_read(address, data, response);
+    if (response !== expected)
+      fail($sformatf("read of 0x%02h answered %b, expected %b", address, response, expected));
+  endtask
+
+  task automatic check_register(input logic [7:0] address, input logic [31:0] expected,
+                                input logic [31:0] mask = 32'hFFFF_FFFF, input logic [1:0] response = OKAY);
+    logic [31:0] data;
+
+    read_register(address, data, response);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register 0x%02h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, expected, mask));
+  endtask
+
+  task automatic check_settings();
+    check_register(CONTROL_ADDRESS, expected_control);
+    check_register(STEP_ADDRESS, expected_step);
+    check_register(LOOP_ADDRESS, expected_loop);
+    if (tap_select_known)
+      check_register(TAP_SELECT_ADDRESS, expected_tap_select);
+  endtask
+
+  task automatic reset_expected_settings();
+    expected_control = RESET_CONTROL;
+    expected_step = RESET_STEP;
+    expected_loop = RESET_LOOP;
+    tap_select_known = 1'b0;
+  endtask
+
+  // tap readback
+
+  function automatic logic [45:0] identity_tap(input int lane, input int fir);
+    return (lane == centre && fir % 5 == 0) ? 46'(TAP_ONE) : 46'd0;
+  endfunction
+
+  function automatic logic [31:0] tap_select_word(input int lane, input int fir);
+    return 32'(lane) << 8 | 32'(fir);
+  endfunction
+
+  task automatic wait_tap_valid();
+    logic [31:0] status;
+
+    for (int polls = 0; polls < 200; polls++) begin
+      read_register(STATUS_ADDRESS, status);
+      if (status[3]) begin
+        if (status[4])
+          fail($sformatf("STATUS 0x%02h has TAP_VALID and TAP_PENDING set", status));
+        return;
+      end
+      if (!status[4])
+        fail($sformatf("STATUS 0x%02h: readback neither pending nor valid", status));
+    end
+    fail("readback did not complete");
+  endtask
+
+  task automatic read_tap_result(output logic [45:0] tap);
+    logic [31:0] tap_i;
+    logic [31:0] tap_q;
+
+    read_register(TAP_I_ADDRESS, tap_i);
+    read_register(TAP_Q_ADDRESS, tap_q);
+    if (tap_i[31:22] !== {10{tap_i[22]}} || tap_q[31:22] !== {10{tap_q[22]}})
+      fail($sformatf("TAP_I 0x%08h or TAP_Q 0x%08h not sign-extended", tap_i, tap_q));
+    tap = {tap_q[22:0], tap_i[22:0]};
+  endtask
+
+  task automatic check_tap(input int lane, input int fir, input logic [45:0] expected);
+    logic [45:0] tap;
+
+    write_register(TAP_SELECT_ADDRESS, tap_select_word(lane, fir));
+    wait_tap_valid();
+    read_tap_result(tap);
+    if (tap !== expected)
+      fail($sformatf("tap of lane %0d FIR %0d is (I %0d, Q %0d), expected (I %0d, Q %0d)", lane, fir,
+                     $signed(tap[22:0]), $signed(tap[45:23]), $signed(expected[22:0]), $signed(expected[45:23])));
+  endtask
+
+  // enable control
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic pause_at(input int enabled_cycle);
+    if (next_cycle > enabled_cycle)
+      fail($sformatf("pause at enabled cycle %0d requested after it", enabled_cycle));
+    hold_at = enabled_cycle;
+    hold_on = 1'b1;
+    for (int waited = 0; !(holding && next_cycle == enabled_cycle); waited++) begin
+      if (waited > 100000) begin
+        fail($sformatf("pause at enabled cycle %0d never reached", enabled_cycle));
+        return;
+      end
+      @(negedge clk);
+    end
+    @(negedge clk);
+  endtask
+
+  task automatic pause_now();
+    pause_at(next_cycle);
+  endtask
+
+  task automatic pause_at_phase(input int phase);
+    pause_at(next_cycle + (phase - next_cycle % FRAME + FRAME) % FRAME);
+  endtask
+
+  task automatic resume();
+    hold_on = 1'b0;
+  endtask
+
+  task automatic start_traffic(input int check_count, input bit with_gaps, input int limit = MAX_PAIRS);
+    next_pair = 0;
+    next_cycle = 0;
+    started = 1'b0;
+    hold_on = 1'b0;
+    gap_left = 0;
+    gaps_on = with_gaps;
+    pair_limit = limit < pair_count ? limit : pair_count;
+    out_seen = 0;
+    out_limit = check_count < symbol_count ? check_count : symbol_count;
+    timed_outputs = 0;
+    stable_check = 1'b0;
+    traffic_on = 1'b1;
+  endtask
+
+  task automatic wait_outputs(input int count);
+    for (int waited = 0; out_seen < count; waited++) begin
+      if (waited > 200 * FRAME * (count + 4) + 100000) begin
+        fail($sformatf("only %0d of %0d symbols presented", out_seen, count));
+        return;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // register writes of a case, each in force from its frame
+  task automatic apply_events(input bit before_traffic);
+    int frame;
+    int index;
+
+    index = 0;
+    while (index < event_count) begin
+      frame = int'(event_words[index][95:64]);
+      if ((frame == 0) != before_traffic) begin
+        index++;
+        continue;
+      end
+      if (frame > 0)
+        pause_at(FRAME * frame + 5);
+      while (index < event_count && int'(event_words[index][95:64]) == frame) begin
+        write_register(event_words[index][39:32], event_words[index][31:0]);
+        index++;
+      end
+      wait_cycles(4);
+      if (frame > 0)
+        resume();
+    end
+  endtask
+
+  task automatic check_counters();
+    check_register(SYMBOLS_ADDRESS, symbols_seen);
+    check_register(EVENTS_ADDRESS, {16'(overrun_count > 16'hFFFF ? 16'hFFFF : overrun_count),
+                                    16'(missed_count > 16'hFFFF ? 16'hFFFF : missed_count)});
+  endtask
+
+  // resets
+
+  // what a core reset returns to, as the bench keeps it
+  task automatic forget_core_state();
+    traffic_on = 1'b0;
+    started = 1'b0;
+    hold_on = 1'b0;
+    next_pair = 0;
+    next_cycle = 0;
+    pair_flag = 1'b0;
+    missed_count = 0;
+    overrun_count = 0;
+    symbols_seen = 0;
+    stable_check = 1'b0;
+    reset_expected_settings();
+  endtask
+
+  task automatic close_port_after(input int count);
+    fork
+      begin
+        wait_cycles(count);
+        port_closed = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic open_port_after(input int count);
+    fork
+      begin
+        wait_cycles(count);
+        port_closed = 1'b0;
+      end
+    join_none
+  endtask
+
+  // first access after a reset: issued at once, taken when the port opens
+  task automatic first_access(input logic [7:0] address, output logic [31:0] data);
+    axi_limit = 1000;
+    read_register(address, data);
+    axi_limit = 3000;
+  endtask
+
+  task automatic power_up(input bit enable_low);
+    logic [31:0] id;
+
+    idle_enable = !enable_low;
+    wait_cycles(12);
+    outputs_known = 1'b1;
+    aresetn = 1'b1;
+    wait_cycles(4);
+    rst_n = 1'b1;
+    port_closed = 1'b1;
+    open_port_after(INIT_CYCLES);
+    first_access(ID_ADDRESS, id);
+    if (id[31:8] !== 24'h4D45_01 || id[7:0] < 6 || id[7:0] > 16)
+      fail($sformatf("ID reads 0x%08h", id));
+    taps = id[7:0] >= 6 && id[7:0] <= 16 ? int'(id[7:0]) : 12;
+    centre = 2 * (taps / 4) + 1;
+    check_register(STATUS_ADDRESS, STATUS_READY);
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    real per_symbol;
+
+    load_case("workload");
+    watchdog_cycles = FRAME * symbol_count + 40000;
+    apply_events(1'b1);
+    start_traffic(symbol_count, 1'b0);
+    apply_events(1'b0);
+    wait_outputs(symbol_count);
+
+    per_symbol = real'(last_out_cycle - first_out_cycle) / real'(timed_outputs - 1);
+    if ((last_out_cycle - first_out_cycle) % (timed_outputs - 1) == 0)
+      $display("FIGURE cycles_per_symbol %0d", (last_out_cycle - first_out_cycle) / (timed_outputs - 1));
+    else
+      $display("FIGURE cycles_per_symbol %0.3f", per_symbol);
+
+    pause_now();
+    check_counters();
+    check_settings();
+  endtask
+
+  task automatic test_gaps();
+    int count;
+
+    load_case("workload");
+    count = symbol_count < 1000 ? symbol_count : 1000;
+    watchdog_cycles = 5 * FRAME * count + 60000;
+    apply_events(1'b1);
+    start_traffic(count, 1'b1);
+    apply_events(1'b0);
+    wait_outputs(count);
+    pause_now();
+    $display("%0d symbols in %0d cycles, %0d pairs sent in stalled cycles", count, cycle, stalled_valids);
+    if (stalled_valids == 0)
+      fail("no pair was sent in a stalled cycle");
+    check_counters();
+  endtask
+
+  task automatic test_events();
+    int freeze_from;
+
+    load_case("events");
+    watchdog_cycles = FRAME * symbol_count + 100 * taps * 16 + 60000;
+
+    // the taps are only constant from a frozen frame on
+    freeze_from = -1;
+    for (int e = 0; e < event_count; e++)
+      if (event_words[e][63:32] == 32'(CONTROL_ADDRESS))
+        freeze_from = event_words[e][0] ? int'(event_words[e][95:64]) : -1;
+    if (freeze_from < 0 || freeze_from >= symbol_count)
+      fail("events case does not end frozen, so its taps cannot be read back");
+
+    apply_events(1'b1);
+    start_traffic(symbol_count, 1'b0);
+    apply_events(1'b0);
+    wait_outputs(symbol_count);
+
+    for (int k = 0; k < taps; k++)
+      for (int p = 0; p < 16; p++)
+        check_tap(k, p, tap_words[16 * k + p]);
+
+    pause_now();
+    check_settings();
+    check_counters();
+  endtask
+
+  task automatic test_valid();
+    load_case("valid");
+    watchdog_cycles = FRAME * symbol_count + 40000;
+    apply_events(1'b1);
+    start_traffic(symbol_count, 1'b0);
+    apply_events(1'b0);
+    wait_outputs(symbol_count);
+    pause_now();
+    $display("valid case: MISSED %0d OVERRUN %0d in frames 0 to %0d, %0d and %0d up to enabled cycle %0d",
+             case_missed, case_overrun, symbol_count - 1, missed_count, overrun_count, next_cycle);
+    check_counters();
+
+    write_register(EVENTS_ADDRESS, 32'hFFFF_FFFF);
+    check_counters();
+    resume();
+    wait_cycles(3 * FRAME);
+    pause_now();
+    check_counters();
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] before_i;
+    logic [31:0] before_q;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    bit          write_done;
+    bit          read_done;
+    int          frame;
+
+    load_case("workload");
+    watchdog_cycles = 120000;
+
+    // reset values
+    check_register(CONTROL_ADDRESS, RESET_CONTROL);
+    check_register(STEP_ADDRESS, RESET_STEP);
+    check_register(LOOP_ADDRESS, RESET_LOOP);
+    check_register(COMMAND_ADDRESS, 32'h0);
+    check_register(STATUS_ADDRESS, STATUS_READY);
+    check_register(SYMBOLS_ADDRESS, 32'h0);
+    check_register(EVENTS_ADDRESS, 32'h0);
+
+    // read and write, unused bits
+    write_register(CONTROL_ADDRESS, 32'hFFFF_FFFF);
+    check_register(CONTROL_ADDRESS, 32'h1);
+    write_register(CONTROL_ADDRESS, 32'hFFFF_FFFE);
+    check_register(CONTROL_ADDRESS, 32'h0);
+    write_register(STEP_ADDRESS, 32'hFFFF_FFFF);
+    check_register(STEP_ADDRESS, 32'h1F);
+    write_register(STEP_ADDRESS, 32'h0000_0015);
+    check_register(STEP_ADDRESS, 32'h15);
+    write_register(LOOP_ADDRESS, 32'hFFFF_FFFF);
+    check_register(LOOP_ADDRESS, 32'h1F1F);
+    write_register(LOOP_ADDRESS, 32'h0000_0A11);
+    check_register(LOOP_ADDRESS, 32'h0A11);
+
+    // byte lanes
+    write_register(STEP_ADDRESS, 32'h0000_0003, 4'b0000);
+    check_register(STEP_ADDRESS, 32'h15);
+    write_register(STEP_ADDRESS, 32'hFFFF_FF03, 4'b1110);
+    check_register(STEP_ADDRESS, 32'h15);
+    write_register(STEP_ADDRESS, 32'hFFFF_FF03, 4'b0001);
+    check_register(STEP_ADDRESS, 32'h03);
+    write_register(LOOP_ADDRESS, 32'h0000_0706, 4'b0010);
+    check_register(LOOP_ADDRESS, 32'h0711);
+    write_register(LOOP_ADDRESS, 32'h0000_0C09, 4'b0001);
+    check_register(LOOP_ADDRESS, 32'h0709);
+    write_register(LOOP_ADDRESS, 32'h1F1F_0000, 4'b1100);
+    check_register(LOOP_ADDRESS, 32'h0709);
+    write_register(CONTROL_ADDRESS, 32'h0000_0001, 4'b1110);
+    check_register(CONTROL_ADDRESS, 32'h0);
+
+    // address bits 1 and 0
+    write_register(STEP_ADDRESS | 8'h03, 32'h0000_0007);
+    check_register(STEP_ADDRESS | 8'h01, 32'h07);
+    check_register(LOOP_ADDRESS | 8'h02, 32'h0709);
+
+    // read-only registers
+    write_register(ID_ADDRESS, 32'h0);
+    check_register(ID_ADDRESS, {24'h4D45_01, 8'(taps)});
+    write_register(STATUS_ADDRESS, 32'hFFFF_FFFF);
+    check_register(STATUS_ADDRESS, STATUS_READY);
+    write_register(SYMBOLS_ADDRESS, 32'hFFFF_FFFF);
+    check_register(SYMBOLS_ADDRESS, 32'h0);
+    read_register(TAP_I_ADDRESS, before_i);
+    read_register(TAP_Q_ADDRESS, before_q);
+    write_register(TAP_I_ADDRESS, ~before_i);
+    write_register(TAP_Q_ADDRESS, ~before_q);
+    check_register(TAP_I_ADDRESS, before_i);
+    check_register(TAP_Q_ADDRESS, before_q);
+
+    // unmapped addresses
+    for (int address = 'h2C; address <= 'hFF; address += 4) begin
+      check_register(8'(address), 32'h0, 32'hFFFF_FFFF, SLVERR);
+      write_register(8'(address), 32'hFFFF_FFFF, 4'hF, SLVERR);
+    end
+    check_register(8'h2E, 32'h0, 32'hFFFF_FFFF, SLVERR);
+    check_settings();
+    check_register(COMMAND_ADDRESS, 32'h0);
+    check_register(STATUS_ADDRESS, STATUS_READY);
+
+    // a write and a read offered together: the write goes first
+    drive_point();
+    offer_write(STEP_ADDRESS, 32'h0000_000E, 4'hF);
+    s_axi_araddr = STEP_ADDRESS;
+    s_axi_arvalid = 1'b1;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    for (int waited = 0; waited < axi_limit && !write_done; waited++) begin
+      sample_point();
+      if (s_axi_arready === 1'b1)
+        fail("read taken before the write offered with it");
+      if (s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
+        write_done = 1'b1;
+        write_outstanding = 1'b1;
+      end
+    end
+    drive_point();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b1;
+    for (int waited = 0; waited < axi_limit && s_axi_bready; waited++) begin
+      sample_point();
+      if (s_axi_arready === 1'b1)
+        fail("read taken while the write was not answered");
+      if (s_axi_bvalid === 1'b1) begin
+        write_response = s_axi_bresp;
+        drive_point();
+        s_axi_bready = 1'b0;
+        write_outstanding = 1'b0;
+      end
+    end
+    wait_read_accept(read_done);
+    drive_point();
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b1;
+    wait_read_response(data, read_response);
+    if (!write_done || write_response !== OKAY || read_response !== OKAY || data !== 32'h0E)
+      fail($sformatf("write and read together: write %b %b, read %b %b data 0x%08h, expected 0x0000000e",
+                     write_done, write_response, read_done, read_response, data));
+    note_write(STEP_ADDRESS, 32'h0000_000E, 4'hF, write_response);
+
+    // lanes past TAPS are refused
+    for (int lane = taps; lane < 16; lane++)
+      write_register(TAP_SELECT_ADDRESS, tap_select_word(lane, 0), 4'hF, SLVERR);
+    check_register(STATUS_ADDRESS, STATUS_READY);
+
+    // a readback requested before traffic waits for it
+    write_register(TAP_SELECT_ADDRESS, 32'hFFFF_F0F3);
+    check_register(TAP_SELECT_ADDRESS, 32'h0000_0003);
+    check_register(STATUS_ADDRESS, STATUS_READY | STATUS_TAP_PENDING);
+
+    // frozen identity taps from frame 0, frames kept running by the first pair alone
+    write_register(CONTROL_ADDRESS, 32'h1);
+    start_traffic(0, 1'b0, 1);
+    wait_tap_valid();
+    check_register(TAP_I_ADDRESS, 32'h0);
+    check_register(TAP_Q_ADDRESS, 32'h0);
+    check_register(STATUS_ADDRESS, STATUS_READY | STATUS_RUNNING | STATUS_TAP_VALID);
+
+    for (int f = 0; f < 4; f++)
+      for (int k = 0; k < taps; k++)
+        check_tap(k, (f == 3) ? 6 : 5 * f, identity_tap(k, (f == 3) ? 6 : 5 * f));
+    for (int p = 0; p < 16; p++)
+      check_tap(centre, p, identity_tap(centre, p));
+
+    // a refused lane leaves the last result alone
+    write_register(TAP_SELECT_ADDRESS, tap_select_word(taps, 5), 4'hF, SLVERR);
+    check_register(STATUS_ADDRESS, STATUS_READY | STATUS_RUNNING | STATUS_TAP_VALID, 32'h1B);
+    check_register(TAP_I_ADDRESS, 32'(identity_tap(centre, 15) & 46'h7F_FFFF));
+    check_register(TAP_Q_ADDRESS, 32'h0);
+
+    // requests pending at a boundary: restore first, then save
+    pause_at_phase(8);
+    frame = next_cycle / FRAME - 1;
+    write_register(COMMAND_ADDRESS, 32'h1);
+    check_register(COMMAND_ADDRESS, 32'h1);
+    write_register(COMMAND_ADDRESS, 32'hFFFF_FFFE);
+    check_register(COMMAND_ADDRESS, 32'h3);
+    write_register(COMMAND_ADDRESS, 32'h1);
+    write_register(COMMAND_ADDRESS, 32'h0);
+    check_register(COMMAND_ADDRESS, 32'h3);
+    check_register(STATUS_ADDRESS, STATUS_READY | STATUS_RUNNING, 32'h7);
+    resume();
+    pause_at(FRAME * (frame + 2) + 8);
+    check_register(COMMAND_ADDRESS, 32'h1);
+    check_register(STATUS_ADDRESS, STATUS_READY | STATUS_RUNNING, 32'h7);
+    resume();
+    pause_at(FRAME * (frame + 3) + 8);
+    check_register(COMMAND_ADDRESS, 32'h0);
+    resume();
+    pause_at(FRAME * (frame + 4) + 8);
+    check_register(COMMAND_ADDRESS, 32'h0);
+    check_register(STATUS_ADDRESS, STATUS_READY | STATUS_RUNNING | STATUS_BANK, 32'h7);
+    resume();
+    check_tap(centre, 10, identity_tap(centre, 10));
+    check_tap(centre + 1, 10, identity_tap(centre + 1, 10));
+
+    // counting symbols, missed and overwritten pairs
+    pause_now();
+    check_counters();
+    extra_valids = 3;
+    wait_cycles(8);
+    check_counters();
+    write_register(EVENTS_ADDRESS, 32'h0);
+    check_counters();
+    resume();
+    wait_cycles(5 * FRAME);
+    pause_now();
+    check_counters();
+    check_settings();
+  endtask
+
+  // A core reset asserted between two falling clk edges reaches the registers on the third rising edge. A
+  // response seen by then was already valid and keeps its data. One that appears later than 12 edges after
+  // the assertion, for an access taken before the port closed, must be SLVERR with zero data. Between the two
+  // either answer is accepted, because the engine learns of the reset through registers of its own.
+  task automatic core_reset_around_access(input int offset, input bit is_read);
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [31:0] old_step;
+    int          assert_edge;
+    int          release_edge;
+    int          issue_edge;
+    bit          late;
+    string       kind;
+
+    kind = is_read ? "read" : "write";
+    write_register(STEP_ADDRESS, 32'h0A);
+    old_step = expected_step;
+    drive_point();
+    issue_edge = edges + 2;
+    assert_edge = 0;
+    release_edge = 0;
+    data = '0;
+    fork
+      begin
+        if (is_read)
+          axi_read(STEP_ADDRESS, data, response);
+        else
+          axi_write(STEP_ADDRESS, 32'h7, 4'hF, response);
+      end
+      begin
+        while (edges < issue_edge + offset)
+          @(negedge clk);
+        forget_core_state();
+        rst_n = 1'b0;
+        assert_edge = edges;
+        close_port_after(12);
+        wait_cycles(20);
+        rst_n = 1'b1;
+        release_edge = edges;
+        open_port_after(INIT_CYCLES);
+      end
+    join
+
+    late = accept_edge > release_edge;
+    if (late) begin
+      if (response !== OKAY || (is_read && data !== RESET_STEP))
+        fail($sformatf("access taken after the core reset answered %b with 0x%08h", response, data));
+      expected_step = is_read ? RESET_STEP : 32'h7;
+    end else if (response === SLVERR) begin
+      if (data !== 32'h0 && is_read)
+        fail($sformatf("read cut by the core reset returned SLVERR with data 0x%08h", data));
+      if (response_edge - assert_edge <= 2)
+        fail($sformatf("response valid %0d edges after the core reset was asserted turned to SLVERR",
+                       response_edge - assert_edge));
+      expected_step = RESET_STEP;
+    end else begin
+      if (response !== OKAY || (is_read && data !== old_step))
+        fail($sformatf("access cut by the core reset answered %b with 0x%08h, expected OKAY with 0x%08h or SLVERR",
+                       response, data, old_step));
+      if (response_edge - assert_edge > 12)
+        fail($sformatf("access taken before the core reset answered OKAY %0d edges after it",
+                       response_edge - assert_edge));
+      expected_step = RESET_STEP;
+    end
+    $display("core reset %0d edges after a %0s was issued: taken at %0d, answered %b at %0d edges from the reset",
+             offset, kind, accept_edge - assert_edge, response, response_edge - assert_edge);
+
+    first_access(STATUS_ADDRESS, data);
+    if (data !== STATUS_READY)
+      fail($sformatf("STATUS reads 0x%08h after a core reset", data));
+    check_settings();
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          accepted;
+
+    load_case("workload");
+    watchdog_cycles = 200000;
+    apply_events(1'b1);
+    start_traffic(symbol_count, 1'b0);
+    wait_outputs(150);
+
+    // a readback that cannot complete while the enable is low
+    pause_now();
+    write_register(TAP_SELECT_ADDRESS, tap_select_word(centre, 0));
+    check_register(STATUS_ADDRESS, STATUS_READY | STATUS_RUNNING | STATUS_TAP_PENDING, 32'h1B);
+
+    idle_enable = 1'b0;
+    for (int offset = -2; offset < 8; offset++)
+      core_reset_around_access(offset, offset % 2 == 0);
+
+    // the port stays shut through reset and init, and valids are ignored
+    drive_point();
+    forget_core_state();
+    rst_n = 1'b0;
+    close_port_after(12);
+    junk_valids = 1'b1;
+    wait_cycles(6);
+    idle_enable = 1'b1;
+    wait_cycles(10);
+    drive_point();
+    rst_n = 1'b1;
+    open_port_after(INIT_CYCLES);
+    fork
+      begin
+        wait_cycles(20);
+        junk_valids = 1'b0;
+      end
+    join_none
+    first_access(STEP_ADDRESS, data);
+    if (data !== RESET_STEP)
+      fail($sformatf("STEP reads 0x%08h after the core reset", data));
+    check_settings();
+    check_register(COMMAND_ADDRESS, 32'h0);
+    check_register(STATUS_ADDRESS, STATUS_READY);
+    check_register(SYMBOLS_ADDRESS, 32'h0);
+    check_register(EVENTS_ADDRESS, 32'h0);
+
+    // traffic again from the first pair
+    apply_events(1'b1);
+    start_traffic(symbol_count, 1'b0);
+    wait_outputs(150);
+    pause_now();
+    check_counters();
+
+    // a response that is already valid survives a core reset
+    drive_point();
+    offer_write(STEP_ADDRESS, expected_step, 4'hF);
+    s_axi_bready = 1'b0;
+    wait_write_accept(accepted);
+    drive_point();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    for (int waited = 0; waited < axi_limit && s_axi_bvalid !== 1'b1; waited++)
+      sample_point();
+    drive_point();
+    forget_core_state();
+    rst_n = 1'b0;
+    close_port_after(12);
+    for (int waited = 0; waited < 30; waited++) begin
+      sample_point();
+      if (s_axi_bvalid !== 1'b1 || s_axi_bresp !== OKAY)
+        fail($sformatf("held write response changed in the core reset: bvalid %b bresp %b", s_axi_bvalid,
+                       s_axi_bresp));
+    end
+    drive_point();
+    rst_n = 1'b1;
+    open_port_after(INIT_CYCLES);
+    s_axi_bready = 1'b1;
+    wait_write_response(response);
+    if (response !== OKAY)
+      fail($sformatf("held write response is %b", response));
+    first_access(STEP_ADDRESS, data);
+    if (data !== RESET_STEP)
+      fail($sformatf("STEP reads 0x%08h after the second core reset", data));
+  endtask
+
+  task automatic assert_axi_reset();
+    aresetn = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    close_port_after(8);
+  endtask
+
+  // accesses cut by the reset get no response, which the monitor checks from the release on
+  task automatic release_axi_reset();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    wait_cycles(16);
+    drive_point();
+    write_outstanding = 1'b0;
+    read_outstanding = 1'b0;
+    aresetn = 1'b1;
+    port_closed = 1'b1;
+    open_port_after(2);
+  endtask
+
+  task automatic axi_reset_pulse();
+    assert_axi_reset();
+    release_axi_reset();
+  endtask
+
+  task automatic check_write_refused(input int count);
+    repeat (count) begin
+      sample_point();
+      if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1)
+        fail($sformatf("half a write taken: awvalid %b wvalid %b awready %b wready %b", s_axi_awvalid, s_axi_wvalid,
+                       s_axi_awready, s_axi_wready));
+    end
+  endtask
+
+  task automatic test_axi_reset();
+    logic [31:0] data;
+    bit          accepted;
+    int          count;
+
+    load_case("workload");
+    count = symbol_count < 700 ? symbol_count : 700;
+    watchdog_cycles = FRAME * count + 100000;
+    apply_events(1'b1);
+    start_traffic(count, 1'b0);
+    wait_outputs(60);
+
+    // a settings write cut at each point around the edge that takes it
+    for (int offset = 0; offset < 8; offset++) begin
+      drive_point();
+      offer_write(offset % 2 == 1 ? LOOP_ADDRESS : STEP_ADDRESS, offset % 2 == 1 ? expected_loop : expected_step, 4'hF);
+      s_axi_bready = 1'b1;
+      wait_write_accept(accepted);
+      if (offset == 0) begin
+        #(period_ns / 8);
+        assert_axi_reset();
+      end
+      drive_point();
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      if (offset > 0) begin
+        repeat (offset - 1) @(negedge clk);
+        #(period_ns / 8);
+        assert_axi_reset();
+      end
+      release_axi_reset();
+      first_access(STEP_ADDRESS, data);
+      check_settings();
+      wait_outputs(60 + 20 * (offset + 1));
+    end
+
+    // halves of a write that was never taken are lost
+    drive_point();
+    s_axi_awaddr = STEP_ADDRESS;
+    s_axi_awvalid = 1'b1;
+    check_write_refused(8);
+    axi_reset_pulse();
+    first_access(STEP_ADDRESS, data);
+    drive_point();
+    s_axi_wdata = 32'h3;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    check_write_refused(8);
+    axi_reset_pulse();
+    first_access(LOOP_ADDRESS, data);
+    check_settings();
+
+    // a write that was answered has reached the registers, and its response is dropped
+    drive_point();
+    offer_write(TAP_SELECT_ADDRESS, tap_select_word(centre, 9), 4'hF);
+    s_axi_bready = 1'b0;
+    wait_write_accept(accepted);
+    drive_point();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    for (int waited = 0; waited < axi_limit && s_axi_bvalid !== 1'b1; waited++)
+      sample_point();
+    expected_tap_select = tap_select_word(centre, 9);
+    tap_select_known = 1'b1;
+    axi_reset_pulse();
+    first_access(TAP_SELECT_ADDRESS, data);
+    check_settings();
+
+    // a read taken and not yet returned
+    drive_point();
+    s_axi_araddr = SYMBOLS_ADDRESS;
+    s_axi_arvalid = 1'b1;
+    wait_read_accept(accepted);
+    drive_point();
+    s_axi_arvalid = 1'b0;
+    wait_cycles(1);
+    axi_reset_pulse();
+    first_access(STEP_ADDRESS, data);
+    check_settings();
+    wait_tap_valid();
+
+    wait_outputs(count);
+    pause_now();
+    check_settings();
+    check_counters();
+  endtask
+
+  task automatic test_idle_reset();
+    logic [31:0] data;
+
+    load_case("workload");
+    watchdog_cycles = 100000;
+
+    // power-up with the enable low
+    wait_cycles(200);
+    check_register(STATUS_ADDRESS, STATUS_READY);
+
+    apply_events(1'b1);
+    start_traffic(symbol_count, 1'b0);
+    wait_outputs(100);
+
+    // a write in a gap of ten cycles
+    pause_now();
+    fork
+      begin
+        wait_cycles(10);
+        resume();
+      end
+    join_none
+    write_register(TAP_SELECT_ADDRESS, tap_select_word(2, 6));
+    check_register(TAP_SELECT_ADDRESS, tap_select_word(2, 6));
+
+    // every access completes while the enable stays low
+    wait_outputs(130);
+    pause_now();
+    check_counters();
+    write_register(STEP_ADDRESS, expected_step);
+    check_settings();
+    write_register(TAP_SELECT_ADDRESS, tap_select_word(1, 3));
+    check_register(STATUS_ADDRESS, STATUS_READY | STATUS_RUNNING | STATUS_TAP_PENDING, 32'h1B);
+    check_register(TAP_SELECT_ADDRESS, tap_select_word(1, 3));
+    wait_cycles(100);
+    check_register(STATUS_ADDRESS, STATUS_READY | STATUS_RUNNING | STATUS_TAP_PENDING, 32'h1B);
+    resume();
+    wait_tap_valid();
+    wait_outputs(200);
+
+    // core reset with the enable low, and 200 cycles before any traffic
+    pause_now();
+    idle_enable = 1'b0;
+    forget_core_state();
+    rst_n = 1'b0;
+    close_port_after(12);
+    wait_cycles(16);
+    drive_point();
+    rst_n = 1'b1;
+    open_port_after(INIT_CYCLES);
+    first_access(STATUS_ADDRESS, data);
+    if (data !== STATUS_READY)
+      fail($sformatf("STATUS reads 0x%08h after a core reset with the enable low", data));
+    check_settings();
+    wait_cycles(200);
+
+    apply_events(1'b1);
+    start_traffic(symbol_count, 1'b0);
+    wait_outputs(200);
+    pause_now();
+    check_counters();
+  endtask
+
+  task automatic test_readback();
+    logic [45:0] tap;
+    logic [31:0] data;
+    int          lane_a;
+    int          lane_b;
+    int          fir;
+
+    load_case("workload");
+    watchdog_cycles = 150000;
+
+    write_register(CONTROL_ADDRESS, 32'h1);
+    start_traffic(0, 1'b0, 1);
+    wait_cycles(4 * FRAME);
+
+    // a new request while the old one may be anywhere in the lanes
+    for (int delay = 0; delay < 40; delay++) begin
+      fir = 5 * (delay % 4);
+      lane_a = delay % 2 == 1 ? centre : draw_range(0, taps - 1);
+      lane_b = delay % 2 == 1 ? (centre + 1 + draw_range(0, taps - 2)) % taps : centre;
+      write_register(TAP_SELECT_ADDRESS, tap_select_word(lane_a, fir));
+      wait_cycles(delay);
+      write_register(TAP_SELECT_ADDRESS, tap_select_word(lane_b, fir));
+      wait_tap_valid();
+      read_tap_result(tap);
+      if (tap !== identity_tap(lane_b, fir))
+        fail($sformatf("readback of lane %0d FIR %0d after lane %0d (%0d cycles apart) gave I %0d Q %0d", lane_b,
+                       fir, lane_a, delay, $signed(tap[22:0]), $signed(tap[45:23])));
+    end
+
+    // a request left waiting through a stall, then replaced
+    for (int round = 0; round < 2; round++) begin
+      lane_a = round == 1 ? 0 : centre;
+      lane_b = round == 1 ? centre : 0;
+      pause_now();
+      write_register(TAP_SELECT_ADDRESS, tap_select_word(lane_a, 15));
+      wait_cycles(100);
+      check_register(STATUS_ADDRESS, STATUS_READY | STATUS_RUNNING | STATUS_TAP_PENDING, 32'h1B);
+      write_register(TAP_SELECT_ADDRESS, tap_select_word(lane_b, 15));
+      resume();
+      wait_tap_valid();
+      read_tap_result(tap);
+      if (tap !== identity_tap(lane_b, 15))
+        fail($sformatf("readback of lane %0d FIR 15 after a stalled one of lane %0d gave I %0d Q %0d", lane_b, lane_a,
+                       $signed(tap[22:0]), $signed(tap[45:23])));
+    end
+
+    // an AXI reset while a readback is pending
+    pause_now();
+    write_register(TAP_SELECT_ADDRESS, tap_select_word(centre, 10));
+    expected_tap_select = tap_select_word(centre, 10);
+    tap_select_known = 1'b1;
+    axi_reset_pulse();
+    first_access(STATUS_ADDRESS, data);
+    if (data[4:3] !== 2'b10)
+      fail($sformatf("STATUS reads 0x%08h after an AXI reset with a readback pending", data));
+    check_settings();
+    resume();
+    wait_tap_valid();
+    read_tap_result(tap);
+    if (tap !== identity_tap(centre, 10))
+      fail($sformatf("readback pending through an AXI reset gave I %0d Q %0d", $signed(tap[22:0]),
+                     $signed(tap[45:23])));
+    pause_now();
+    check_counters();
+  endtask
+
+  initial begin
+    int seed;
+
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
+    if (random_state == 0)
+      random_state = 1;
+    $display("test %s seed %0d clk period %0.4f ns", test_name, seed, period_ns);
+
+    power_up(test_name == "idle_reset");
+    case (test_name)
+      "workload":    test_workload();
+      "gaps":        test_gaps();
+      "registers":   test_registers();
+      "events":      test_events();
+      "valid":       test_valid();
+      "core_reset":  test_core_reset();
+      "axi_reset":   test_axi_reset();
+      "idle_reset":  test_idle_reset();
+      "readback":    test_readback();
+      default:       fail($sformatf("no test named %s", test_name));
+    endcase
+    wait_cycles(8);
+    finish_bench();
+  end
+
+endmodule
