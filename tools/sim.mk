@@ -1,0 +1,39 @@
+BENCH_DIR ?= build/bench
+BENCH_TOP := amberjack_meq_tb
+BENCH_PERIOD ?= 0.6667
+
+RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+SIM_MODELS := macros/fakeram_32x46.sv macros/fakeregfile_32x46.sv sim/cells/ICGx2_ASAP7_75t_L.sv
+BENCH_FILES := $(SIM_MODELS) $(RTL_FILES) tb/amberjack_meq_tb.sv
+
+# a run named test-seed passes +test and +seed, as the sign-off list does
+BENCH_RUNS := workload gaps-1 gaps-2 registers events valid core_reset axi_reset idle_reset readback
+bench_args = +test=$(word 1,$(subst -, ,$1)) $(addprefix +seed=,$(word 2,$(subst -, ,$1)))
+
+.PHONY: bench $(addprefix bench-,$(BENCH_RUNS))
+
+$(BENCH_DIR)/files.f: $(BENCH_FILES) | $(BENCH_DIR)/
+	printf '%s\n' $(BENCH_FILES) > $@
+
+$(BENCH_DIR)/:
+	mkdir -p $@
+
+bench: $(BENCH_DIR)/files.f
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-$$run || failed=$$((failed + 1)); \
+	done; \
+	echo "bench: $$failed of $(words $(BENCH_RUNS)) runs failed"; \
+	test $$failed -eq 0
+
+$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/files.f
+	@start=$$(date +%s%N); \
+	poppy sim -f $< --top $(BENCH_TOP) --threads 4 --build-threads 4 --cache $(BENCH_DIR)/cache \
+	  $(call bench_args,$*) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$*.log 2>&1; \
+	status=$$?; \
+	time_ms=$$((($$(date +%s%N) - start) / 1000000)); \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(BENCH_DIR)/$*.log)" = "BENCH PASS" ]; then \
+	  echo "$* PASS $$time_ms ms"; \
+	else \
+	  echo "$* FAIL $$time_ms ms, see $(BENCH_DIR)/$*.log"; grep -m 3 -E 'BENCH FAIL|ERROR' $(BENCH_DIR)/$*.log; exit 1; \
+	fi
