@@ -375,8 +375,10 @@ After init the scheduler waits for the first registered valid. The first
 enabled cycle after it is phase 0 of frame -1, a priming frame in which
 the lanes and the sample memories run but no product reaches the phase
 trackers and no symbol is presented. Frame 0 processes the first pair.
-While the scheduler waits, the settings are copied continuously, so a
-setting written before traffic is in force from frame 0.
+While the scheduler waits, the settings are copied in every enabled cycle,
+and the copy at the end of the priming frame puts a setting written before
+traffic in force from frame 0. ``FREEZE`` is forced in frame -1, which
+changes nothing observable because the errors before symbol 0 are zero.
 
 In the reference model the valid of pair ``q`` is placed at enabled cycle
 ``V_q``, counted from phase 0 of frame -1, meaning that the pair is in the
@@ -437,10 +439,13 @@ new request replaces a pending one.
 Init
 ----
 
-Memory contents are unknown at power-up. When the synchronized core reset
-ends, the scheduler writes identity taps to both halves of every tap memory
-and zeros to every sample memory, one word a cycle, in 32 cycles that do
-not wait for the enable. The block is ready when init ends. Until then
+Memory contents are unknown at power-up. Init begins in the cycle after the
+first cycle without the synchronized core reset and lasts 32 cycles, which
+do not wait for the enable. In them the scheduler writes identity taps to
+both halves of every tap memory and zeros to every sample memory, one word a
+cycle, so ``READY`` rises 33 cycles after the synchronized reset ends. The
+init counter, the ready and running flags and their copies run on the free
+clock, because init and the start must not wait for the enable. The block is ready when init ends. Until then
 ``smp_valid`` is ignored, ``sym_valid`` is low and the AXI port accepts no
 transfer.
 

@@ -78,7 +78,6 @@ module amberjack_meq #(
   logic        running_next;
   logic        init_next;
   logic [4:0]  init_address_next;
-  logic        tracking_next;
   logic        read_half_next;
   logic        write_half_next;
   logic        request_valid;
@@ -177,7 +176,6 @@ module amberjack_meq #(
     .running_next     (running_next),
     .init_next        (init_next),
     .init_address_next(init_address_next),
-    .tracking_next    (tracking_next),
     .read_half_next   (read_half_next),
     .write_half_next  (write_half_next),
     .request_valid    (request_valid),
@@ -221,7 +219,6 @@ module amberjack_meq #(
       .running_next     (running_next),
       .init_next        (init_next),
       .init_address_next(init_address_next),
-      .tracking_next    (tracking_next),
       .read_half_next   (read_half_next),
       .write_half_next  (write_half_next),
       .request_valid    (request_valid),

@@ -9,7 +9,6 @@ module meq_lane #(
   input  logic               running_next,
   input  logic               init_next,
   input  logic [4:0]         init_address_next,
-  input  logic               tracking_next,
   input  logic               read_half_next,
   input  logic               write_half_next,
   input  logic               request_valid,
@@ -42,7 +41,7 @@ module meq_lane #(
     return value[22:0];
   endfunction
 
-  // scheduler copies
+  // scheduler copies, on the free clock like their originals
   logic       running;
   logic       initializing;
   logic [4:0] init_address;
@@ -160,41 +159,43 @@ module meq_lane #(
     always_ff @(posedge control_clk) begin
       fir_load[j] <= phase_next == 4'(4 * j - 2 - AGE);
       update_load[j] <= phase_next == 4'(4 * j - 4 - AGE);
-      error_load[j] <= tracking_next && phase_next == 4'(12 + j);
+      error_load[j] <= phase_next == 4'(12 + j);
     end
   end
 
   // tap pipeline control
   logic       read_half;
   logic       write_half;
-  logic       accumulate_valid;
-  logic       accumulate_half;
-  logic [3:0] accumulate_phase;
+  logic       adapt_valid;
+  logic       adapt_half;
+  logic [3:0] adapt_phase;
   logic       write_valid;
   logic       write_back_half;
   logic [3:0] write_phase;
 
   always_ff @(posedge control_clk) begin
     if (reset) begin
-      accumulate_valid <= 1'b0;
+      adapt_valid <= 1'b0;
       write_valid <= 1'b0;
       capture_now <= 1'b0;
       tap_done <= 1'b0;
     end else begin
-      accumulate_valid <= running;
-      write_valid <= accumulate_valid;
+      adapt_valid <= running;
+      write_valid <= adapt_valid;
       capture_now <= running && request_valid && request_lane == 4'(LANE) && phase == request_fir;
       tap_done <= capture_now;
     end
     read_half <= read_half_next;
     write_half <= write_half_next;
-    accumulate_half <= write_half;
-    accumulate_phase <= phase;
-    write_back_half <= accumulate_half;
-    write_phase <= accumulate_phase;
+    adapt_half <= write_half;
+    adapt_phase <= phase;
+    write_back_half <= adapt_half;
+    write_phase <= adapt_phase;
   end
 
   // settings in force
+  // FREEZE is forced until the first frame starts, so that the priming frame
+  // writes back exactly the taps it reads whatever the update stages hold.
   logic [4:0] step_copy;
   logic       freeze_copy;
 
@@ -231,7 +232,7 @@ module meq_lane #(
     assign error[j] = error_word;
   end
 
-  // u1: error times update sample
+  // u1 products
   logic [23:0] update_error_word;
   logic [19:0] update_sample_word;
   logic signed [11:0] u_error_i;
@@ -269,13 +270,13 @@ module meq_lane #(
     u_iq <= u_error_i * u_sample_q;
   end
 
-  // u2: combine
+  // u2 sums
   always_ff @(posedge update_clk) begin
     u_sum_i <= u_ii + u_qq;
     u_sum_q <= u_qi - u_iq;
   end
 
-  // u3: step, freeze
+  // u3 step and freeze
   always_ff @(posedge update_clk) begin
     if (freeze_copy) begin
       u_i <= '0;
@@ -286,7 +287,7 @@ module meq_lane #(
     end
   end
 
-  // a: adapt
+  // adapted tap
   logic [45:0] read_data;
   logic signed [22:0] old_i;
   logic signed [22:0] old_q;
@@ -314,7 +315,7 @@ module meq_lane #(
   logic [45:0] capture_data;
 
   always_ff @(posedge capture_clk) begin
-    capture_fir <= accumulate_phase;
+    capture_fir <= adapt_phase;
     capture_data <= {new_q, new_i};
   end
 
@@ -344,7 +345,7 @@ module meq_lane #(
     .read_data    (read_data)
   );
 
-  // m1: tap times fir sample
+  // m1 products
   logic [19:0] multiply_sample_word;
   logic signed [11:0] coefficient_i;
   logic signed [11:0] coefficient_q;
@@ -374,7 +375,7 @@ module meq_lane #(
     m_qi <= coefficient_q * m_sample_i;
   end
 
-  // m2: lane product
+  // m2 lane product
   always_ff @(posedge multiply_clk) begin
     product_i <= m_ii - m_qq;
     product_q <= m_iq + m_qi;

@@ -137,12 +137,15 @@ module meq_regs #(
       request_strobe <= s_axi_wstrb;
     end
 
-    if (finish) begin
-      response_error <= !done || done_error;
-      if (!request_write)
-        s_axi_rdata <= done ? done_data : 32'h0;
-    end
+    if (finish && !request_write)
+      s_axi_rdata <= done ? done_data : 32'h0;
   end
+
+  always_ff @(posedge aclk)
+    if (areset)
+      response_error <= 1'b0;
+    else if (finish)
+      response_error <= !done || done_error;
 
   assign s_axi_awready = write_ready;
   assign s_axi_wready  = write_ready;

@@ -24,7 +24,6 @@ module meq_sched #(
   output logic                  running_next,
   output logic                  init_next,
   output logic [4:0]            init_address_next,
-  output logic                  tracking_next,
   output logic                  read_half_next,
   output logic                  write_half_next,
   output logic                  request_valid,
@@ -52,6 +51,8 @@ module meq_sched #(
   localparam int AGES = (TAPS - 1) / 2 + 3;
 
   // init and start
+  // These run on the free clock, because init must not wait for the enable and
+  // the first valid counts whatever the enable does.
   logic ready_next;
 
   assign init_next = !reset && !ready && (!initializing || init_address != 5'd31);
@@ -93,6 +94,7 @@ module meq_sched #(
   logic       primed;
   logic       primed_next;
   logic       tracking;
+  logic       tracking_next;
 
   assign boundary = running && phase == 4'd15;
   assign phase_next = (reset || !running) ? 4'd0 : phase + 4'd1;
@@ -217,20 +219,20 @@ module meq_sched #(
 
   assign tap_done = done_valid & en;
 
-  // lane tap memory, for the check below
+  // lane tap ports, mirrored for the check below
   logic [4:0] mirror_read_address;
-  logic       mirror_accumulate_valid;
-  logic [4:0] mirror_accumulate_address;
+  logic       mirror_adapt_valid;
+  logic [4:0] mirror_adapt_address;
   logic       mirror_write_valid;
   logic [4:0] mirror_write_address;
 
   assign mirror_read_address = {bank ^ frame_restore, phase};
 
   always_ff @(posedge control_clk) begin
-    mirror_accumulate_valid <= !reset && running;
-    mirror_accumulate_address <= {bank ^ frame_save, phase};
-    mirror_write_valid <= !reset && mirror_accumulate_valid;
-    mirror_write_address <= mirror_accumulate_address;
+    mirror_adapt_valid <= !reset && running;
+    mirror_adapt_address <= {bank ^ frame_save, phase};
+    mirror_write_valid <= !reset && mirror_adapt_valid;
+    mirror_write_address <= mirror_adapt_address;
   end
 
   always_ff @(posedge clk) begin

@@ -38,7 +38,7 @@ module meq_sum #(
     .gated_clk  (ring_clk)
   );
 
-  // s1: groups of four lanes
+  // s1 groups of four lanes
   logic signed [24:0] group_next_i [GROUPS];
   logic signed [24:0] group_next_q [GROUPS];
   logic signed [24:0] group_i [GROUPS];
@@ -64,7 +64,7 @@ module meq_sum #(
     end
   end
 
-  // s2: all lanes
+  // s2 all lanes
   logic signed [26:0] total_next_i;
   logic signed [26:0] total_next_q;
   logic signed [26:0] total_i;
@@ -84,9 +84,10 @@ module meq_sum #(
     total_q <= total_next_q;
   end
 
-  // acc: one slot per output stream
+  // accumulators
   // The four accumulators rotate once per cycle, so the stream of the current
-  // phase is always in the last slot and no read multiplexer is needed.
+  // phase is always in the last slot and no read multiplexer is needed. A
+  // finished sum stays in slot 0 for one cycle only, the cycle of acc_valid.
   logic signed [25:0] ring_i [4];
   logic signed [25:0] ring_q [4];
   logic signed [25:0] carry_i;
