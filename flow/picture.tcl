@@ -1,0 +1,7 @@
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+read_def $::env(PICTURE_DEF)
+
+save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE)

@@ -1,0 +1,67 @@
+set design amberjack_meq
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform_dir/lef/fakeram_32x46.lef $platform_dir/lef/fakeregfile_32x46.lef]
+set slow_libs {}
+foreach vt {LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+        lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    }
+}
+set macro_libs [list $platform_dir/lib/NLDM/fakeram_32x46.lib $platform_dir/lib/NLDM/fakeregfile_32x46.lib]
+# the scan flops stay free so that repair can size them once the flops are swapped
+set dont_use {DFFHQx4_* DFFLQx4_* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# floorplan
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set core_utilization 0.62
+set core_aspect 1.5
+set core_margin 2.16
+set macro_halo 2.16
+set min_row_width 14.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# the lane array is laid out in rows of this many lanes
+set lane_columns 4
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set m7_pitch 0.064
+set m7_offset 0.016
+# a third of the M7 tracks stay free for the chip's buses, in vertical bands
+set m7_band_period_tracks 300
+set m7_reserved_share [expr {1.0 / 3}]
+
+# power grid
+set m5_strap_width 0.120
+set m5_strap_pitch 5.400
+set m6_strap_width 0.288
+set m6_strap_pitch 5.400
+set m7_strap_width 0.544
+set m7_strap_spacing 0.576
+# pairs of M7 straps in each gap between reserved bands
+set m7_strap_pairs 2
+
+# scan
+set scan_chains 8
+set scan_cells {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_output_gate AND2x2_ASAP7_75t_L
+
+# placement
+set place_density 0.70
+# SLVT stays under 32% of the cells, with room for the tree and hold buffers
+set slvt_share_max 0.32
+set slvt_share_target 0.29
+set slvt_recovery_margin 15
+set threads 8
