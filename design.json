@@ -38,7 +38,9 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=idle_reset",
-      "+test=readback"
+      "+test=readback",
+      "+test=sweep",
+      "+test=stress"
     ],
     "timescale": "1ns/1ps"
   },

@@ -18,6 +18,10 @@ SLICER_POWER = 64 * SYMBOL_POWER
 WORKLOAD_STEP = 10
 WORKLOAD_KP = 4
 WORKLOAD_KI = 10
+SWEEP_KP = 1
+SWEEP_KI = 4
+STRESS_KP = 2
+STRESS_KI = 1
 
 
 def loop_word(kp, ki):
@@ -87,16 +91,19 @@ def symbol_spaced_power(path, pulse):
     return power
 
 
-def make_signal(seed, symbols, isi_db, cross_db, snr_db, offsets, phases):
+def make_signal(seed, symbols, isi_db, cross_db, snr_db, offsets, phases, ramp=None, gain=1.0,
+                corners=False):
     rng = random.Random(seed)
     pulse = raised_cosine(0.25, 12)
     channel = make_channel(rng, pulse, isi_db, cross_db)
     margin = 16
     total = symbols + 2 * margin
 
+    levels = [gain * level for level in ((LEVELS[0], LEVELS[-1]) if corners else LEVELS)]
+    count = len(levels)
     sent = []
     for tx in range(meq.STREAMS):
-        sent.append([complex(LEVELS[int(rng.random() * 32)], LEVELS[int(rng.random() * 32)])
+        sent.append([complex(levels[int(rng.random() * count)], levels[int(rng.random() * count)])
                      for n in range(total)])
 
     # shaped and rotated per transmitter, T/2 spaced
@@ -109,7 +116,11 @@ def make_signal(seed, symbols, isi_db, cross_db, snr_db, offsets, phases):
                 if 0 <= index < 2 * total and g != 0.0:
                     wave[index] += a * g
         for index in range(2 * total):
-            angle = phases[tx] + 2 * math.pi * offsets[tx] * (index / 2 - 2 * margin)
+            if ramp is None:
+                angle = phases[tx] + 2 * math.pi * offsets[tx] * (index / 2 - 2 * margin)
+            else:
+                turns = ramped_turns(offsets[tx], ramp, index / 2 - margin)
+                angle = phases[tx] + 2 * math.pi * turns
             wave[index] *= cmath.exp(1j * angle)
         shaped.append(wave)
 
@@ -133,6 +144,15 @@ def make_signal(seed, symbols, isi_db, cross_db, snr_db, offsets, phases):
         pairs.append(tuple(received[j][index] + received[j][index + 1] for j in range(meq.STREAMS)))
     truth = [[sent[tx][n + margin] for n in range(symbols)] for tx in range(meq.STREAMS)]
     return pairs, truth
+
+
+def ramped_turns(offset, ramp, time):
+    # the offset rises linearly from zero at the first pair, so that the loop can follow it
+    if time <= 0:
+        return 0.0
+    if time < ramp:
+        return offset * time * time / (2 * ramp)
+    return offset * (time - ramp / 2)
 
 
 def quantize(value):
@@ -160,6 +180,22 @@ def figures(result, truth, sources, first, last):
             row.append("%7.1f dB %6.4f" % (mse, wrong / (stop - start)))
         lines.append("  stream %d  MSE, SER %d..%d: %s   %d..%d: %s"
                      % (i, first[0], first[1] - 1, row[0], last[0], last[1] - 1, row[1]))
+    return lines
+
+
+def loop_lines(result):
+    lines = []
+    for i in range(meq.STREAMS):
+        moved = 0
+        previous = 0
+        for row in result.theta:
+            step = (row[i] - previous) & meq.PHASE_MASK
+            moved += step - (1 << 24) if step >> 23 else step
+            previous = row[i]
+        low = min(row[i] for row in result.frequency)
+        high = max(row[i] for row in result.frequency)
+        lines.append("  stream %d  phase moved %+.2f turns, f from %d to %d"
+                     % (i, moved / (1 << 24), low, high))
     return lines
 
 
@@ -228,7 +264,53 @@ def valid_case(taps):
     return [pairs[q] for q in kept], [valid[q] for q in kept], events, frames, truth
 
 
-CASES = {"workload": workload, "events": events_case, "valid": valid_case}
+def sweep_case(taps):
+    frames = 1600
+    pairs, truth = make_signal(4000 + taps, frames, -45.0, -45.0, 45.0,
+                               [9e-4, -8.5e-4, 8e-4, -9.5e-4], [0.0] * meq.STREAMS, ramp=300)
+    valid = [16 * q for q in range(frames)]
+
+    # the restore comes before any save, so it must bring back the identity taps of init
+    events = [(0, meq.ADDRESS_STEP, WORKLOAD_STEP),
+              (0, meq.ADDRESS_LOOP, loop_word(SWEEP_KP, SWEEP_KI)),
+              (40, meq.ADDRESS_COMMAND, 2),
+              (600, meq.ADDRESS_COMMAND, 1),
+              (1000, meq.ADDRESS_COMMAND, 2),
+              (frames - 100, meq.ADDRESS_CONTROL, 1)]
+    return pairs, valid, events, frames, truth
+
+
+def stress_case(taps):
+    spin = 330
+    frames = spin + 800
+
+    # corner symbols alone keep the loop gain steady, so the loop follows the offset up to the
+    # frequency limit of half a turn per symbol
+    first, first_truth = make_signal(5000 + taps, spin, -60.0, -60.0, 60.0,
+                                     [0.52, -0.52, 0.52, -0.52], [0.0] * meq.STREAMS,
+                                     ramp=300, corners=True)
+
+    # full-scale symbols with heavy echoes at STEP 0, which runs the taps into both limits
+    second, second_truth = make_signal(5100 + taps, frames - spin, -10.0, -10.0, 40.0,
+                                       [0.0] * meq.STREAMS, [0.0] * meq.STREAMS, gain=2.0)
+
+    pairs = first + second
+    truth = [a + b for a, b in zip(first_truth, second_truth)]
+    valid = [16 * q for q in range(frames)]
+
+    # restored before any save, and frozen in a frame where taps sit on both limits at TAPS = 12,
+    # so that the readback sees them
+    events = [(0, meq.ADDRESS_STEP, 0),
+              (0, meq.ADDRESS_LOOP, loop_word(STRESS_KP, STRESS_KI)),
+              (0, meq.ADDRESS_CONTROL, 1),
+              (5, meq.ADDRESS_COMMAND, 2),
+              (spin, meq.ADDRESS_CONTROL, 0),
+              (frames - 25, meq.ADDRESS_CONTROL, 1)]
+    return pairs, valid, events, frames, truth
+
+
+CASES = {"workload": workload, "events": events_case, "valid": valid_case, "sweep": sweep_case,
+         "stress": stress_case}
 
 
 # files
@@ -270,6 +352,8 @@ def main():
         sources = meq.align_input(list(range(len(pairs))), valid, frames)[0]
         window = min(500, frames // 3)
         for line in figures(result, truth, sources, (0, window), (frames - window, frames)):
+            print(line)
+        for line in loop_lines(result):
             print(line)
         write_case(os.path.join(args.out, "taps%d" % args.taps, name),
                    args.taps, pairs, valid, events, frames, result)

@@ -5,6 +5,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import meq_model as meq
+import gen_vectors
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -116,9 +117,84 @@ def check_save_restore_order():
     assert modes == ["normal", "restore", "save", "normal", "restore"], modes
 
 
+def check_ramped_turns():
+    ramp = 300
+    assert gen_vectors.ramped_turns(1e-3, ramp, -5) == 0.0
+    assert gen_vectors.ramped_turns(1e-3, ramp, 0) == 0.0
+    below = gen_vectors.ramped_turns(1e-3, ramp, ramp - 1e-6)
+    above = gen_vectors.ramped_turns(1e-3, ramp, ramp + 1e-6)
+    assert abs(above - below) < 1e-8, (below, above)
+    turns = [gen_vectors.ramped_turns(1e-3, ramp, ramp + time) for time in (9, 10)]
+    assert abs(turns[1] - turns[0] - 1e-3) < 1e-12, turns
+
+
+def run_case(name, taps):
+    pairs, valid, events, frames, truth = gen_vectors.CASES[name](taps)
+    return meq.run(taps, pairs, valid, events, frames), pairs, valid, frames, truth
+
+
+def check_sweep_case():
+    result, pairs, valid, frames, truth = run_case("sweep", 12)
+    addresses = set()
+    for i, direction in enumerate((1, -1, 1, -1)):
+        moved = 0
+        previous = 0
+        for row in result.theta:
+            step = (row[i] - previous) & meq.PHASE_MASK
+            moved += step - (1 << 24) if step >> 23 else step
+            previous = row[i]
+            addresses |= {(row[i] >> 14) & 255, 255 - ((row[i] >> 14) & 255)}
+        assert direction * moved > 1 << 24, "stream %d moved %.2f turns" % (i, moved / (1 << 24))
+
+    # every decision right, so the loops never slipped
+    delay = (meq.centre_tap(12) - 1) // 2
+    for n in range(delay, frames):
+        for i in range(meq.STREAMS):
+            d_i, d_q = result.symbols[n][i][2:]
+            sent = truth[i][n - delay]
+            assert (meq.decision(d_i), meq.decision(d_q)) == (8 * sent.real, 8 * sent.imag), (n, i)
+    assert len(addresses) == 256, "%d table addresses reached" % len(addresses)
+
+
+def check_stress_case():
+    limits = set()
+    adapt = meq.adapt
+    fir_output = meq.fir_output
+    lane = [0]
+
+    # the model adapts the taps of one FIR lane by lane
+    def watched_adapt(w, u):
+        for part in (0, 1):
+            total = w[part] + u[part]
+            if total > (1 << 22) - 1 or total < -(1 << 22):
+                limits.add(("tap", lane[0] % 12, part, total > 0))
+        lane[0] += 1
+        return adapt(w, u)
+
+    def watched_fir_output(acc):
+        y = fir_output(acc)
+        limits.update(("y", value) for value in y if value in (4095, -4096))
+        return y
+
+    meq.adapt = watched_adapt
+    meq.fir_output = watched_fir_output
+    try:
+        result = run_case("stress", 12)[0]
+    finally:
+        meq.adapt = adapt
+        meq.fir_output = fir_output
+
+    missing = [(k, part, positive) for k in range(12) for part in (0, 1)
+               for positive in (False, True) if ("tap", k, part, positive) not in limits]
+    assert not missing, "taps that never reach a limit (lane, part, positive): %s" % missing
+    assert ("y", 4095) in limits and ("y", -4096) in limits
+    frequencies = {f for row in result.frequency for f in row}
+    assert (1 << 23) - 1 in frequencies and -(1 << 23) in frequencies
+
+
 CHECKS = [check_rounding, check_saturation, check_sine_table, check_sine_rtl, check_slicer,
           check_identity_gain, check_tree_width, check_input_alignment, check_bus_formats,
-          check_save_restore_order]
+          check_save_restore_order, check_ramped_turns, check_sweep_case, check_stress_case]
 
 
 def main():

@@ -40,6 +40,9 @@ module amberjack_meq_tb;
   // the port stays shut at least this long after a core reset ends
   localparam int INIT_CYCLES = 32;
 
+  // four synchronizer stages and 33 cycles to READY, counted in rising clk edges after rst_n is released
+  localparam int READY_EDGE = 37;
+
   logic         clk = 1'b0;
   logic         aclk = 1'b0;
   logic         rst_n = 1'b0;
@@ -95,6 +98,12 @@ module amberjack_meq_tb;
       clk = 1'b0;
     end
   end
+
+  // rising clk edges
+  int edges = 0;
+
+  always @(posedge clk)
+    edges++;
 
   // failures
 
@@ -209,6 +218,7 @@ module amberjack_meq_tb;
   int gap_chance = 24;
   bit junk_valids = 1'b0;
   int extra_valids = 0;
+  int lone_valid_edge = -1;
 
   // cycle that the port registers hold now, and the one before
   bit now_enable = 1'b0;
@@ -301,6 +311,9 @@ module amberjack_meq_tb;
       end
     end else if (junk_valids) begin
       valid = draw() % 2 == 1;
+      data = {draw(), draw(), draw(), draw(), draw()};
+    end else if (edges == lone_valid_edge) begin
+      valid = 1'b1;
       data = {draw(), draw(), draw(), draw(), draw()};
     end
 
@@ -413,12 +426,8 @@ module amberjack_meq_tb;
   bit  write_outstanding = 1'b0;
   bit  read_outstanding = 1'b0;
   bit  port_closed = 1'b0;
-  int  edges = 0;
   int  accept_edge = 0;
   int  response_edge = 0;
-
-  always @(posedge clk)
-    edges++;
 
   task automatic drive_point();
     @(negedge clk);
@@ -534,6 +543,17 @@ module amberjack_meq_tb;
     return value & used;
   endfunction
 
+  function automatic int clear_bytes(input int count, input logic [1:0] strobes);
+    int value;
+
+    value = count > 'hFFFF ? 'hFFFF : count;
+    if (strobes[0])
+      value &= 'hFF00;
+    if (strobes[1])
+      value &= 'h00FF;
+    return value;
+  endfunction
+
   task automatic note_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobes,
                             input logic [1:0] response);
     if (response !== OKAY)
@@ -547,8 +567,8 @@ module amberjack_meq_tb;
         tap_select_known = 1'b1;
       end
       EVENTS_ADDRESS: begin
-        missed_count = 0;
-        overrun_count = 0;
+        missed_count = clear_bytes(missed_count, strobes[1:0]);
+        overrun_count = clear_bytes(overrun_count, strobes[3:2]);
       end
       default: ;
     endcase
@@ -868,10 +888,11 @@ module amberjack_meq_tb;
     check_counters();
   endtask
 
-  task automatic test_events();
+  // cases that end frozen, with every tap read back
+  task automatic run_frozen_case(input string name);
     int freeze_from;
 
-    load_case("events");
+    load_case(name);
     watchdog_cycles = FRAME * symbol_count + 100 * taps * 16 + 60000;
 
     // the taps are only constant from a frozen frame on
@@ -880,7 +901,7 @@ module amberjack_meq_tb;
       if (event_words[e][63:32] == 32'(CONTROL_ADDRESS))
         freeze_from = event_words[e][0] ? int'(event_words[e][95:64]) : -1;
     if (freeze_from < 0 || freeze_from >= symbol_count)
-      fail("events case does not end frozen, so its taps cannot be read back");
+      fail($sformatf("%s case does not end frozen, so its taps cannot be read back", name));
 
     apply_events(1'b1);
     start_traffic(symbol_count, 1'b0);
@@ -917,6 +938,7 @@ module amberjack_meq_tb;
   endtask
 
   task automatic test_registers();
+    logic [45:0] tap;
     logic [31:0] data;
     logic [31:0] before_i;
     logic [31:0] before_q;
@@ -1068,6 +1090,23 @@ module amberjack_meq_tb;
     check_register(TAP_I_ADDRESS, 32'(identity_tap(centre, 15) & 46'h7F_FFFF));
     check_register(TAP_Q_ADDRESS, 32'h0);
 
+    // a select written one byte at a time keeps the other field
+    write_register(TAP_SELECT_ADDRESS, tap_select_word(0, 10));
+    wait_tap_valid();
+    write_register(TAP_SELECT_ADDRESS, tap_select_word(centre, 3), 4'b0010);
+    check_register(TAP_SELECT_ADDRESS, tap_select_word(centre, 10));
+    wait_tap_valid();
+    read_tap_result(tap);
+    if (tap !== identity_tap(centre, 10))
+      fail($sformatf("readback after a lane-only select gave I %0d Q %0d", $signed(tap[22:0]), $signed(tap[45:23])));
+    write_register(TAP_SELECT_ADDRESS, tap_select_word(taps, 0), 4'b0010, SLVERR);
+    write_register(TAP_SELECT_ADDRESS, tap_select_word(0, 15), 4'b0001);
+    check_register(TAP_SELECT_ADDRESS, tap_select_word(centre, 15));
+    wait_tap_valid();
+    read_tap_result(tap);
+    if (tap !== identity_tap(centre, 15))
+      fail($sformatf("readback after a FIR-only select gave I %0d Q %0d", $signed(tap[22:0]), $signed(tap[45:23])));
+
     // requests pending at a boundary: restore first, then save
     pause_at_phase(8);
     frame = next_cycle / FRAME - 1;
@@ -1107,6 +1146,25 @@ module amberjack_meq_tb;
     pause_now();
     check_counters();
     check_settings();
+
+    // clearing single bytes of EVENTS, with counts above 255
+    resume();
+    wait_cycles(300 * FRAME);
+    pause_now();
+    extra_valids = 300;
+    wait_cycles(310);
+    check_counters();
+    write_register(EVENTS_ADDRESS, 32'hFFFF_FFFF, 4'b0001);
+    check_counters();
+    write_register(EVENTS_ADDRESS, 32'hFFFF_FFFF, 4'b0110);
+    check_counters();
+
+    // a pair is overwritten in every cycle of this write, so one lands in the cycle of the clear
+    extra_valids = 200;
+    wait_cycles(20);
+    write_register(EVENTS_ADDRESS, 32'h0, 4'b1000);
+    wait_cycles(200);
+    check_counters();
   endtask
 
   // A core reset asserted between two falling clk edges reaches the registers on the third rising edge. A
@@ -1451,6 +1509,27 @@ module amberjack_meq_tb;
     wait_outputs(200);
     pause_now();
     check_counters();
+
+    // A valid registered in the last cycle before READY is ignored, and one registered in the first
+    // cycle of READY is taken. Each is driven on the falling edge before the rising edge that registers it.
+    idle_enable = 1'b0;
+    for (int late = 0; late < 2; late++) begin
+      forget_core_state();
+      drive_point();
+      rst_n = 1'b0;
+      close_port_after(12);
+      wait_cycles(16);
+      drive_point();
+      rst_n = 1'b1;
+      lone_valid_edge = edges + READY_EDGE - 2 + late;
+      open_port_after(INIT_CYCLES);
+      first_access(STATUS_ADDRESS, data);
+      wait_cycles(8);
+      if (late == 1)
+        check_register(STATUS_ADDRESS, STATUS_READY | STATUS_RUNNING);
+      else
+        check_register(STATUS_ADDRESS, STATUS_READY);
+    end
   endtask
 
   task automatic test_readback();
@@ -1535,7 +1614,9 @@ module amberjack_meq_tb;
       "workload":    test_workload();
       "gaps":        test_gaps();
       "registers":   test_registers();
-      "events":      test_events();
+      "events":      run_frozen_case("events");
+      "sweep":       run_frozen_case("sweep");
+      "stress":      run_frozen_case("stress");
       "valid":       test_valid();
       "core_reset":  test_core_reset();
       "axi_reset":   test_axi_reset();
