@@ -7,7 +7,7 @@ SIM_MODELS := macros/fakeram_32x46.sv macros/fakeregfile_32x46.sv sim/cells/ICGx
 BENCH_FILES := $(SIM_MODELS) $(RTL_FILES) tb/amberjack_meq_tb.sv
 
 # a run named test-seed passes +test and +seed, as the sign-off list does
-BENCH_RUNS := workload gaps-1 gaps-2 registers events valid core_reset axi_reset idle_reset readback
+BENCH_RUNS := workload gaps-1 gaps-2 registers events valid core_reset axi_reset idle_reset readback sweep stress
 bench_args = +test=$(word 1,$(subst -, ,$1)) $(addprefix +seed=,$(word 2,$(subst -, ,$1)))
 
 .PHONY: bench $(addprefix bench-,$(BENCH_RUNS))
