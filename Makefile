@@ -5,7 +5,7 @@ SHELL := bash
 include tools/tools.mk
 -include tools/sim.mk
 
-TAPS ?= 12
+TAPS ?= 10
 FLOW_DIR ?= build/flow
 export FLOW_DIR
 

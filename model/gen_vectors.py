@@ -202,7 +202,7 @@ def loop_lines(result):
 # cases
 
 def workload(taps):
-    frames = 2000 if taps == 12 else 600
+    frames = 2000 if taps in (10, 12) else 600
     pairs, truth = make_signal(1000 + taps, frames, -35.0, -33.0, 40.0,
                                [4e-5, -5e-5, 2.5e-5, -3e-5], [0.01, -0.008, 0.004, -0.012])
     valid = [16 * q for q in range(frames)]
@@ -337,7 +337,7 @@ def write_case(directory, taps, pairs, valid, events, frames, result):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--taps", type=int, default=12)
+    parser.add_argument("--taps", type=int, default=10)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--case", choices=sorted(CASES), action="append")
     args = parser.parse_args()

@@ -1,5 +1,5 @@
 module amberjack_meq #(
-  parameter int TAPS = 12
+  parameter int TAPS = 10
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,5 +1,5 @@
 module meq_lane #(
-  parameter int TAPS = 12,
+  parameter int TAPS = 10,
   parameter int LANE = 0
 ) (
   input  logic               clk,

@@ -1,5 +1,5 @@
 module meq_sum #(
-  parameter int TAPS = 12
+  parameter int TAPS = 10
 ) (
   input  logic                      clk,
   input  logic                      reset,
