@@ -30,7 +30,7 @@ stream ``i`` has ``TAPS`` taps ``w_ij[k]``, and the FIR output of stream
 
    y_i[n] = sum over j = 0..3 and k = 0..TAPS-1 of w_ij[k] * x_j[2n+1-k]
 
-Samples before the first symbol are zero. ``TAPS`` is 12 in the built
+Samples before the first symbol are zero. ``TAPS`` is 10 in the built
 design and may be set from 6 to 16.
 
 Each output is derotated by its stream's phasor, sliced, and the slicer
@@ -171,7 +171,7 @@ Start-up
 Initial taps
   After reset both halves of every tap memory hold identity taps:
   ``w_ij[k] = 2^21`` (1.0) for ``i = j`` and ``k = c``, and 0 otherwise,
-  where the centre tap is ``c = 2*floor(TAPS/4) + 1`` (7 at ``TAPS = 12``).
+  where the centre tap is ``c = 2*floor(TAPS/4) + 1`` (5 at ``TAPS = 10``).
   The centre tap is an odd index, so it multiplies an early sample, and
   ``y_i[n]`` then estimates the symbol sent ``(c-1)/2`` symbols earlier.
 
@@ -317,7 +317,7 @@ sample of 20 bits. Lane ``k`` with ``a = floor(k/2)`` needs, for frame
 the update sample ``x_j[2m-3-k]`` from the pair of symbol ``m - a - 2``.
 Even lanes take the late sample of the pair and odd lanes the early one.
 The pairs of symbols ``m`` down to ``m - floor((TAPS-1)/2) - 2`` are
-needed, ``A = floor((TAPS-1)/2) + 3`` pairs (8 at ``TAPS = 12``, 10 at 16).
+needed, ``A = floor((TAPS-1)/2) + 3`` pairs (7 at ``TAPS = 10``, 10 at 16).
 
 Stream ``j`` has a sample bus of one pair. Counted from the start of frame
 ``m``, the pair of age ``a`` (symbol ``m - a``) is on the bus during cycle
