@@ -30,7 +30,7 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # the lane array is laid out in rows of this many lanes
-set lane_columns 4
+set lane_columns 2
 
 # routing
 set signal_layers M2-M7
