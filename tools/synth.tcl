@@ -45,7 +45,7 @@ if {[llength $gates]} { set_dont_touch $gates }
 
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/$top.v
 report_results > $out_dir/results.rpt
