@@ -3,7 +3,7 @@ design = "design.json"
 related_clocks = [["clk", "aclk"]]
 
 [files]
-synth = "build/syn/amberjack_meq.v"
+synth = "build/flow/synth/amberjack_meq.v"
 def = "build/final/amberjack_meq.def"
 gds = "build/final/amberjack_meq.gds"
 
