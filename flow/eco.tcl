@@ -1,0 +1,93 @@
+source flow/corners.tcl
+load_design $backend_dir/route.odb {ss ff}
+set ::clock_tree_built 1
+read_constraints
+set_flow_cell_rules
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# parasitics of the routed design, extracted in a session of their own
+foreach scene [get_scenes] {
+    set name [get_name $scene]
+    read_spef -corner $name $backend_dir/route.[scene_corner $name].spef
+}
+timing_summary "routed, extracted"
+
+# cells as they stand before the edits
+set block [ord::get_db_block]
+array set before {}
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [[$inst getMaster] getName]
+}
+
+# sizing and buffering only
+# pin swaps, clones and rebuilt logic would move cells that the router has wired; threshold
+# swaps are allowed here, as this repair takes on the failing paths alone
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+set_opt_config -keep_sizing_vt 0
+repair_timing -setup -setup_margin [flow_setting SETUP_MARGIN 5] -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin [flow_setting HOLD_MARGIN 5]
+
+# hold at the input ports
+# sign-off times port paths from a reference register with no credit for the clock path that it
+# shares with the capturing register, and read them up to 20 ps worse than this timer; a port
+# path under the port margin gets a hold cell at its register, where setup has room for it
+set port_margin [flow_setting PORT_HOLD_MARGIN 30]
+set hold_cell HB1xp67_ASAP7_75t_L
+set padded {}
+foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -slack_max $port_margin \
+        -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    if {[dict exists $padded [get_full_name $pin]]} continue
+    dict set padded [get_full_name $pin] 1
+    set setup [find_timing_paths -to $pin -path_delay max]
+    if {[llength $setup] && [get_property [lindex $setup 0] slack] < 4 * $port_margin} continue
+    insert_buffer -load_pins $pin -buffer_cell $hold_cell -buffer_name port_hold
+}
+puts "eco: [dict size $padded] input port paths under $port_margin ps of hold"
+
+# only new and resized cells may move in legalization
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || $before($name) ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+puts "eco: [llength $changed] cells new or resized"
+
+# wires of every net at a changed cell are routed again
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $backend_dir/eco_drc.rpt \
+    -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+check_antennas -report_file $backend_dir/eco_antenna.rpt
+write_db $backend_dir/eco.odb
+
+# timing after the edits, extracted once the database is written
+load_parasitics
+timing_summary "after the ECO"
