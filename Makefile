@@ -65,3 +65,46 @@ check-floorplan: $(FLOW_DIR)/5_place.def
 
 early: $(FLOW_DIR)/5_place.def
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff-early
+
+
+include tools/backend.mk
+include tools/checks.mk
+
+.PHONY: macro-views vectors route-check ci ci-function signoff
+
+# memory views without internal power, read by sign-off
+MACRO_VIEWS := build/views/fakeram_32x46.lib build/views/fakeregfile_32x46.lib
+macro-views: $(MACRO_VIEWS)
+$(MACRO_VIEWS) &: scripts/macro_views.py
+	python3 scripts/macro_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM build/views
+
+# test vectors from the reference model, written into tests/cases
+vectors:
+	python3 model/test_model.py
+	for taps in 7 10 12 16; do python3 model/gen_vectors.py --taps $$taps; done
+
+# the routed layout against its constraints, supplies, router report and slack
+route-check: $(BACKEND_DIR)/final.odb
+	$(LAYOUT) scripts/check_route.tcl 2>&1 | tee $(BACKEND_DIR)/logs/route_check.log
+
+# the test command: the RTL and its testbench, the flow at full size to the routed layout,
+# equivalence, the early sign-off on the placement and the floorplan check
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+
+ci: macro-views
+	$(MAKE) ci-function
+	$(MAKE) finish
+	$(MAKE) route-check
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+# from a clean checkout to GDS and the hand-off views, then the sign-off command and the
+# project's own checks
+signoff: macro-views
+	$(MAKE) finish views
+	status=0; \
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) -k checks clock-report enable-report route-check check-floorplan || status=1; \
+	exit $$status

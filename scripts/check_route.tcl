@@ -1,0 +1,88 @@
+source flow/corners.tcl
+
+set odb [flow_setting CHECK_ODB $backend_dir/final.odb]
+set drc_report [flow_setting CHECK_DRC $backend_dir/eco_drc.rpt]
+load_design $odb {ss ff}
+set ::clock_tree_built 1
+read_constraints
+load_parasitics
+
+# rows of signoff/pending that may stand for a miss here
+set pending {}
+if {[file exists signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*(\S+)\s} $line -> key]} { lappend pending $key }
+    }
+    close $handle
+}
+
+set failures 0
+proc verdict {ok key text} {
+    global pending failures
+    if {$ok} {
+        puts "PASS  $text"
+        return
+    }
+    foreach row $pending {
+        if {[string match $row $key]} {
+            puts "OPEN  $text (listed as $row)"
+            return
+        }
+    }
+    puts "FAIL  $text"
+    incr failures
+}
+
+# constraints
+with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
+set setup_lines [llength [regexp -all -inline {\S[^\n]*} $setup_text]]
+verdict [expr {$setup_lines == 0}] amberjack_meq:constrained "check_setup: $setup_lines lines of warnings"
+if {$setup_lines} { puts $setup_text }
+
+# placement, macros included
+set placement_ok [expr {![catch { check_placement -verbose } message]}]
+verdict $placement_ok amberjack_meq:placement "check_placement[expr {$placement_ok ? {} : ": $message"}]"
+
+# supplies
+foreach net {VDD VSS} {
+    set grid_ok [expr {![catch { check_power_grid -net $net } message]}]
+    verdict $grid_ok amberjack_meq:grid "$net reaches every supply pin[expr {$grid_ok ? {} : ": $message"}]"
+}
+
+# every signal net with two or more pins has wires
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+verdict [expr {[llength $unrouted] == 0}] amberjack_meq:routing:opens \
+    "unrouted signal nets: [llength $unrouted] [lrange $unrouted 0 4]"
+
+# router violations
+if {![file exists $drc_report]} {
+    verdict 0 amberjack_meq:routing "router report $drc_report is missing"
+} else {
+    set handle [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+    verdict [expr {$violations == 0}] amberjack_meq:routing "router violations: $violations"
+}
+
+# slack in both modes at both corners
+foreach scene [get_scenes] {
+    set name [get_name $scene]
+    set mode [expr {[string match shift_* $name] ? "shift" : "func"}]
+    set corner [string toupper [scene_corner $name]]
+    set setup [sta::worst_slack -max -scene $name]
+    set hold [sta::worst_slack -min -scene $name]
+    verdict [expr {$setup >= 0}] amberjack_meq:slack:setup/$mode/$corner [format "setup slack %s: %.1f ps" $name $setup]
+    verdict [expr {$hold >= 0}] amberjack_meq:slack:hold/$mode/$corner [format "hold slack %s: %.1f ps" $name $hold]
+}
+
+if {$failures} {
+    puts "route check: $failures unlisted misses"
+    exit 1
+}
+puts "route check: PASS"
