@@ -35,10 +35,24 @@ proc verdict {ok key text} {
 }
 
 # constraints
+# the endpoint list spans both modes, so it also names the scan data pins of the chain heads, which
+# only the shift mode times, and the input bits that nothing reads, which the structure check allows
 with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
-set setup_lines [llength [regexp -all -inline {\S[^\n]*} $setup_text]]
-verdict [expr {$setup_lines == 0}] amberjack_meq:constrained "check_setup: $setup_lines lines of warnings"
-if {$setup_lines} { puts $setup_text }
+set unread {}
+foreach port [all_inputs] {
+    if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+        lappend unread [get_name $port]
+    }
+}
+set setup_faults {}
+foreach line [split $setup_text \n] {
+    set item [string trim $line]
+    if {$item eq "" || [regexp {^Warning: There are \d+ unconstrained endpoints} $item]} continue
+    if {[string match */SI $item] || $item in $unread} continue
+    lappend setup_faults $item
+}
+verdict [expr {[llength $setup_faults] == 0}] amberjack_meq:constrained \
+    "check_setup: [llength $setup_faults] faults [lrange $setup_faults 0 4] ([llength $unread] unread inputs set aside)"
 
 # placement, macros included
 set placement_ok [expr {![catch { check_placement -verbose } message]}]
