@@ -2,6 +2,10 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# the kit and its flow where the machine installs them
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
 include tools/tools.mk
 -include tools/sim.mk
 
