@@ -74,7 +74,7 @@ early: $(FLOW_DIR)/5_place.def
 include tools/backend.mk
 include tools/checks.mk
 
-.PHONY: macro-views vectors route-check ci ci-function signoff
+.PHONY: macro-views vectors route-check ci ci-function signoff layout-picture
 
 # memory views without internal power, read by sign-off
 MACRO_VIEWS := build/views/fakeram_32x46.lib build/views/fakeregfile_32x46.lib
@@ -112,3 +112,8 @@ signoff: macro-views
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) -k checks clock-report enable-report route-check check-floorplan || status=1; \
 	exit $$status
+
+# the README's picture of the finished layout
+layout-picture: $(FINAL_DIR)/$(TOP).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=doc/layout.png PICTURE_WIDTH=600 \
+	    openroad -no_init -exit flow/picture.tcl > $(BACKEND_DIR)/logs/layout_picture.log 2>&1
