@@ -87,14 +87,16 @@ fault. Testbench runs are named by their ``+test`` argument.
      - low
      - The range is ``n+1`` down to ``n - ceil(TAPS/2)`` (in the
        specification, ``A = floor((TAPS-1)/2) + 3`` pairs for a frame).
-     - Model against RTL at ``TAPS = 7``, outside the signed-off bench.
+     - ``make bench-taps``: the testbench's workload, events, valid, sweep
+       and stress runs with the design at ``TAPS = 7`` and 16, bit-exact
+       against the model, outside the signed-off bench.
    * - R11
      - At ``TAPS = 16`` the imaginary sum of one cycle reaches ``2^25``,
        beyond a 26-bit register.
      - low
      - The tree is 27 bits; the accumulator saturates at 26.
      - Directed model check at ``TAPS = 16`` with full-scale taps and
-       samples.
+       samples; the stress case at ``TAPS = 16`` in ``make bench-taps``.
    * - S1
      - An asynchronous AXI reset assertion reaches the address and strobe
        registers of the engine at different times; the register file, not
