@@ -10,7 +10,7 @@ BENCH_FILES := $(SIM_MODELS) $(RTL_FILES) tb/amberjack_meq_tb.sv
 BENCH_RUNS := workload gaps-1 gaps-2 registers events valid core_reset axi_reset idle_reset readback sweep stress
 bench_args = +test=$(word 1,$(subst -, ,$1)) $(addprefix +seed=,$(word 2,$(subst -, ,$1)))
 
-.PHONY: bench $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-taps $(addprefix bench-,$(BENCH_RUNS))
 
 $(BENCH_DIR)/files.f: $(BENCH_FILES) | $(BENCH_DIR)/
 	printf '%s\n' $(BENCH_FILES) > $@
@@ -37,3 +37,21 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/files.f
 	else \
 	  echo "$* FAIL $$time_ms ms, see $(BENCH_DIR)/$*.log"; grep -m 3 -E 'BENCH FAIL|ERROR' $(BENCH_DIR)/$*.log; exit 1; \
 	fi
+
+# the same testbench with the design at other tap counts, outside the signed-off runs
+OTHER_TAPS := 7 16
+OTHER_TAPS_RUNS := workload events valid sweep stress
+bench-taps: $(BENCH_DIR)/files.f
+	@failed=0; \
+	for taps in $(OTHER_TAPS); do \
+	  for run in $(OTHER_TAPS_RUNS); do \
+	    log=$(BENCH_DIR)/taps$$taps-$$run.log; \
+	    poppy sim -f $< tb/taps_override.sv --top $(BENCH_TOP) --top taps_override -D TAPS_OVERRIDE=$$taps \
+	      --threads 4 --build-threads 4 --cache $(BENCH_DIR)/cache-taps$$taps \
+	      +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    if [ $$? -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "TAPS=$$taps $$run PASS"; \
+	    else echo "TAPS=$$taps $$run FAIL, see $$log"; failed=$$((failed + 1)); fi; \
+	  done; \
+	done; \
+	echo "bench-taps: $$failed runs failed"; \
+	test $$failed -eq 0
