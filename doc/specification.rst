@@ -11,8 +11,8 @@ slicer error. It is an ASAP7 hard macro clocked at 1.5 GHz, which is 16
 times the 93.75 MBd symbol rate, so all four streams of one symbol are
 processed in a frame of 16 enabled cycles.
 
-Ports and registers are given in the interface description
-(``doc/interface.rst``). This document gives the function, the number
+Ports and registers are given in the interface description (Amberjack-MEQ
+interface). This document gives the function, the number
 formats, the frame schedule and the behaviour at resets, enable gaps and
 irregular input. The reference model in ``model/`` implements the function
 bit-exactly at symbol level and is the arbiter wherever this text is less

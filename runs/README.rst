@@ -42,3 +42,36 @@ one.
      - not run
      - 13,312
      - 82,519
+   * - 003
+     - 427f814
+     - 10
+     - whole sign-off
+     - +9.5
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 12,614
+     - 91,287
+   * - 004
+     - 9aa8b9a
+     - 10
+     - whole sign-off
+     - +9.5
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 12,614
+     - 91,287
+
+Overflow is the global router's count of gcell edges over their full
+capacity after repair, and DRC is the router's and the sign-off deck's
+count. Run 005 holds the project's own checks on the layout of run 004.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 2a1e9c9, the last RTL change (``TAPS`` set to
+10). The runs since then changed no RTL file, and a later RTL change needs
+a reason from a report, a review or a failing test.
