@@ -61,3 +61,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_symbol"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 20540
