@@ -91,36 +91,11 @@ foreach clock [all_clocks] {
     }
 }
 
-# memory clocks on the register tree
-# a memory's own gate drives nothing but the memory, so the tree builder may leave it early;
-# buffers ahead of its clock pins then bring it near the registers' mean arrival
-set memory_window 25.0
-set clk_pins [register_clock_pins clk]
-set clk_mean [mean_arrival $clk_pins ss]
-foreach macro [macro_instances] {
-    set pins [get_pins -of_objects $macro -filter "is_clock"]
-    set net [get_nets -of_objects [lindex $pins 0]]
-    set loads {}
-    foreach pin $pins {
-        if {[get_nets -of_objects $pin] eq $net} {
-            lappend loads $pin
-        }
-    }
-    set arrival [pin_arrival [lindex $pins 0] ss]
-    set added 0
-    while {$arrival < $clk_mean - $memory_window && $added < 8} {
-        insert_buffer -load_pins $loads -buffer_cell $delay_buffer -buffer_name [get_name $macro]_clock
-        estimate_parasitics -placement
-        set arrival [pin_arrival [lindex $pins 0] ss]
-        incr added
-    }
-    puts [format "%-48s %7.1f ps against %7.1f, %d buffers" [get_full_name [lindex $pins 0]] $arrival $clk_mean $added]
-}
-
 # aclk against clk
 # the two clocks meet at synchronous crossings, so the earlier tree gets a buffer at its root
 # as long as that brings the means nearer
 set axi_window 12.0
+set clk_pins [register_clock_pins clk]
 set aclk_pins [register_clock_pins aclk]
 set gap [expr {[mean_arrival $clk_pins ss] - [mean_arrival $aclk_pins ss]}]
 while {abs($gap) > $axi_window} {
@@ -145,11 +120,118 @@ read_constraints
 estimate_parasitics -placement
 timing_summary "tree built"
 
+# scan chains by clock arrival
+source flow/scan_restitch.tcl
+restitch_chains $flow_dir/scan_chains.tsv $backend_dir/scan_chains.tsv \
+    $scan_leaf_band $scan_flop_band ff
+estimate_parasitics -placement
+timing_summary "chains stitched again"
+
+# memory clocks against their drivers
+# a memory asks for 50 ps of hold on every input, where a flop asks for about 5, so with its clock
+# at the registers' arrival nearly every input path from a register takes hold cells; each memory's
+# own clock gate is moved up its branch of the tree, one buffer stage at a time, while the hold
+# slack into the memory is under its target, and a step is taken back where it would bring the
+# setup slack into the memory or into the gate's enable under the setup floor, or the hold slack
+# of the read paths out of the memory under the read floor
+proc worst_slack_at {pins side scene} {
+    set paths [find_timing_paths -to $pins -path_delay $side -scenes $scene -sort_by_slack -group_path_count 1]
+    if {![llength $paths]} { return 1e30 }
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc worst_slack_from {pins side scene} {
+    set paths [find_timing_paths -from $pins -path_delay $side -scenes $scene -sort_by_slack -group_path_count 1]
+    if {![llength $paths]} { return 1e30 }
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc macro_clock_gate {macro} {
+    set pin [lindex [get_pins -of_objects $macro -filter "is_clock"] 0]
+    set net [get_nets -of_objects $pin]
+    while {1} {
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} { error "clock of [get_full_name $macro] has no gate" }
+        set cell [get_property $driver instance]
+        if {[get_property $cell is_clock_gate]} { return $cell }
+        if {![get_property $cell is_buffer]} { error "clock of [get_full_name $macro] passes [get_full_name $cell]" }
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+}
+
+# hold into the memory, the smallest setup slack (into the memory, into its gate), the smallest
+# hold slack of the read paths
+proc memory_slacks {macro gate} {
+    set inputs [get_pins -of_objects $macro -filter "direction == input && !is_clock"]
+    set outputs [get_pins -of_objects $macro -filter "direction == output"]
+    set enables [get_pins -of_objects $gate -filter "direction == input && !is_clock"]
+    set hold [worst_slack_at $inputs min ff]
+    set setup [expr {min([worst_slack_at $inputs max ss], [worst_slack_at $enables max ss])}]
+    set read [expr {min([worst_slack_from $outputs min ff], [worst_slack_from $outputs min ss])}]
+    return [list $hold $setup $read]
+}
+
+# a moved gate loads the upper net and shifts every branch below it, so a step is also taken back
+# where the design's worst setup or hold slack at either corner falls by over a picosecond, or its
+# total hold slack at the fast corner grows
+proc design_slacks {} {
+    return [list [sta::worst_slack -max -scene ss] [sta::worst_slack -max -scene ff] \
+        [sta::worst_slack -min -scene ss] [sta::worst_slack -min -scene ff] [sta::total_negative_slack -min -scene ff]]
+}
+
+proc worse_design {before after} {
+    foreach old [lrange $before 0 3] new [lrange $after 0 3] {
+        if {$new < min($old, 0.0) - 1.0} { return 1 }
+    }
+    return [expr {[lindex $after 4] < [lindex $before 4]}]
+}
+
+set memory_hold_target 10.0
+set memory_setup_floor 30.0
+set memory_read_floor 15.0
+foreach macro [macro_instances] {
+    set clock_pin [lindex [get_pins -of_objects $macro -filter "is_clock"] 0]
+    set gate [macro_clock_gate $macro]
+    lassign [memory_slacks $macro $gate] hold setup read
+    set start [pin_arrival $clock_pin ff]
+    set start_hold $hold
+    set gate_clock [[sta::sta_to_db_inst $gate] findITerm CLK]
+    set design [design_slacks]
+    set steps 0
+    while {$hold < $memory_hold_target} {
+        set net [$gate_clock getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+        set upper [[$driver findITerm A] getNet]
+        if {[llength [$upper getBTerms]]} break
+        $gate_clock disconnect
+        $gate_clock connect $upper
+        estimate_parasitics -placement
+        lassign [memory_slacks $macro $gate] new_hold new_setup new_read
+        set new_design [design_slacks]
+        if {$new_setup < min($setup, $memory_setup_floor) || $new_read < min($read, $memory_read_floor) ||
+                [worse_design $design $new_design]} {
+            $gate_clock disconnect
+            $gate_clock connect $net
+            estimate_parasitics -placement
+            break
+        }
+        lassign [list $new_hold $new_setup $new_read $new_design] hold setup read design
+        incr steps
+    }
+    puts [format "%-36s clock %6.1f -> %6.1f ps at ff, %d stages up, hold %6.1f -> %6.1f, setup %6.1f, read hold %6.1f ps" \
+        [get_full_name $macro] $start [pin_arrival $clock_pin ff] $steps $start_hold $hold $setup $read]
+}
+timing_summary "memory clocks moved"
+
 # repair at both corners, in both modes
 # the limits keep a tenth in hand, as sign-off's extraction reads slews a little higher
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin [flow_setting SETUP_MARGIN 5] -skip_vt_swap
-repair_timing -hold -hold_margin [flow_setting HOLD_MARGIN 5]
+repair_timing -hold -hold_margin [flow_setting HOLD_MARGIN 5] {*}[flow_setting HOLD_TOOL_ARGS ""]
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -26,7 +26,7 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 set_opt_config -keep_sizing_vt 0
 repair_timing -setup -setup_margin [flow_setting SETUP_MARGIN 5] -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin [flow_setting HOLD_MARGIN 5]
+repair_timing -hold -hold_margin [flow_setting HOLD_MARGIN 5] {*}[flow_setting HOLD_TOOL_ARGS ""]
 
 # hold at the input ports
 # sign-off times port paths from a reference register with no credit for the clock path that it

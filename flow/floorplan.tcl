@@ -88,13 +88,12 @@ proc unit_area {pattern} {
 puts [format "area: input %.0f lanes %.0f sum %.0f trackers %.0f output %.0f other %.0f total %.0f um2" \
     [unit_area input] [unit_area lane*] [unit_area sum] [unit_area pll*] [unit_area output] [unit_area other] $total_area]
 
-# core 1.5 wide for 1 high, long side east-west
-set core_area [expr {$total_area / $core_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set rows [expr {2 * round($core_height / $row_height / 2)}]
-set sites [expr {round($core_aspect * $rows * $row_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+# the fixed outline, on whole rows and sites
+set rows [expr {round($core_height / $row_height)}]
+set sites [expr {round($core_width / $site_width)}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
+    error "core $core_width x $core_height um is not a whole number of rows and sites"
+}
 set x0 $core_margin
 set y0 $core_margin
 set x1 [expr {$x0 + $core_width}]

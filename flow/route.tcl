@@ -18,7 +18,7 @@ timing_summary "global route"
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin [flow_setting SETUP_MARGIN 5] -skip_vt_swap
-repair_timing -hold -hold_margin [flow_setting HOLD_MARGIN 5]
+repair_timing -hold -hold_margin [flow_setting HOLD_MARGIN 5] {*}[flow_setting HOLD_TOOL_ARGS ""]
 detailed_placement
 global_route -end_incremental -congestion_report_file $backend_dir/congestion_repaired.rpt
 check_placement

@@ -21,9 +21,14 @@ set dont_use {DFFHQx4_* DFFLQx4_* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
-set core_utilization 0.62
-set core_aspect 1.5
+# the outline is fixed: the frozen netlist at the specification's starting utilization of 62%
+# and an aspect of 1.5 gave 420 rows of 3,150 sites (Floorplan, section Outline); a later
+# synthesis or ECO fits into it and never moves it
+set core_width 170.100
+set core_height 113.400
 set core_margin 2.16
+# the unit bands are sized at the starting utilization
+set core_utilization 0.62
 set macro_halo 2.16
 set min_row_width 14.0
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -57,6 +62,10 @@ set m7_strap_pairs 2
 set scan_chains 8
 set scan_cells {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_output_gate AND2x2_ASAP7_75t_L
+# after the clock tree the chains are stitched again leaf by leaf: leaves snake through bands of
+# this height, and the flops of a leaf through bands of two rows
+set scan_leaf_band 8.64
+set scan_flop_band 0.54
 
 # placement
 set place_density 0.70

@@ -184,11 +184,19 @@ def main():
     core_area = core_width * core_height
     macros = {n: c for n, c in design["components"].items() if classes.get(c["master"]) == "BLOCK"}
 
-    # outline
-    aspect = core_width / core_height
-    target = float(settings["core_aspect"])
-    result.check(abs(aspect - target) <= 0.01 * target, "core aspect ratio",
-                 f"{core_width:.3f} x {core_height:.3f} um, {aspect:.3f} (target {target}, long side east-west)")
+    # outline: the fixed die and core of the flow settings
+    margin = float(settings["core_margin"])
+    want_core = (float(settings["core_width"]), float(settings["core_height"]))
+    want_die = (want_core[0] + 2 * margin, want_core[1] + 2 * margin)
+    die_size = ((die[2] - die[0]) / units, (die[3] - die[1]) / units)
+    result.check(all(abs(a - b) < 0.5 / units for a, b in zip(die_size, want_die)) and die[:2] == (0, 0),
+                 "die outline", f"{die_size[0]:.3f} x {die_size[1]:.3f} um = {die_size[0] * die_size[1]:.1f} um2 "
+                 f"(fixed {want_die[0]:.3f} x {want_die[1]:.3f} um)")
+    want_origin = round(margin * units)
+    result.check(abs(core_width - want_core[0]) < 0.5 / units and abs(core_height - want_core[1]) < 0.5 / units
+                 and core[:2] == (want_origin, want_origin), "core outline",
+                 f"{core_width:.3f} x {core_height:.3f} um at ({core[0] / units:.3f}, {core[1] / units:.3f}) "
+                 f"(fixed {want_core[0]:.3f} x {want_core[1]:.3f} um at {margin:.3f})")
 
     # utilization against the synthesized netlist
     synth_area = 0.0
@@ -200,8 +208,8 @@ def main():
             synth_area += width * height
     utilization = synth_area / core_area
     target = float(settings["core_utilization"])
-    result.check(abs(utilization - target) <= 0.01, "floorplan utilization",
-                 f"{100 * utilization:.1f}% of {core_area:.0f} um2 (target {100 * target:.0f}%)")
+    result.check(utilization <= target + 0.01, "synthesized netlist fits the outline",
+                 f"{100 * utilization:.1f}% of {core_area:.0f} um2 (at most {100 * target + 1:.0f}%)")
     placed_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in design["components"].values()
                       if c["master"] in sizes)
     print(f"      placed utilization {100 * placed_area / core_area:.1f}% (cells, taps and macros)")
