@@ -12,8 +12,13 @@ FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 # options of the layout tool's own, beside OpenROAD's
 # the tree builder trades skew for slack unless it is bounded
 CTS_TOOL_ARGS := -max_skew 30
+# hold repair pads ends that already meet the hold margin, for up to 0.6% of the area a call
+# (1,499 hold cells at global route and 1,430 in the ECO of the first layout); only the ends
+# that miss the margin are repaired
+HOLD_TOOL_ARGS := -hold_missed_only
+export CTS_TOOL_ARGS HOLD_TOOL_ARGS
 
-.PHONY: cts route eco finish views clock-report enable-report backend
+.PHONY: cts route eco finish views clock-report enable-report hold-report backend
 
 cts: $(BACKEND_DIR)/cts.odb
 route: $(BACKEND_DIR)/route.odb
@@ -23,7 +28,7 @@ views: $(BACKEND_VIEWS)/$(TOP).lef $(BACKEND_VIEWS)/$(TOP).ss.lib $(BACKEND_VIEW
 backend: finish views
 
 backend_common := constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl
-cts_inputs := $(FLOW_DIR)/5_place.def $(backend_common) flow/cts.tcl
+cts_inputs := $(FLOW_DIR)/5_place.def $(FLOW_DIR)/scan_chains.tsv $(backend_common) flow/cts.tcl flow/scan_restitch.tcl
 route_inputs := $(BACKEND_DIR)/cts.odb $(backend_common) flow/route.tcl
 extract_inputs := $(BACKEND_DIR)/route.odb $(backend_common) flow/views.tcl
 eco_inputs := $(BACKEND_DIR)/route.odb $(BACKEND_DIR)/route.ss.spef $(BACKEND_DIR)/route.ff.spef $(backend_common) flow/eco.tcl
@@ -32,7 +37,7 @@ views_inputs := $(BACKEND_DIR)/final.odb $(backend_common) flow/views.tcl
 
 $(BACKEND_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)/logs
-	@{ echo "$(TOOL_VERSIONS) $(CTS_TOOL_ARGS)"; sha256sum $($*_inputs); } > $@.new
+	@{ echo "$(TOOL_VERSIONS) $(CTS_TOOL_ARGS) $(HOLD_TOOL_ARGS)"; sha256sum $($*_inputs); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BACKEND_DIR)/cts.sum: $(cts_inputs)
@@ -43,7 +48,7 @@ $(BACKEND_DIR)/finish.sum: $(finish_inputs)
 $(BACKEND_DIR)/views.sum: $(views_inputs)
 
 $(BACKEND_DIR)/cts.odb: $(BACKEND_DIR)/cts.sum
-	PLACE_ODB=$(FLOW_DIR)/5_place.odb CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
+	PLACE_ODB=$(FLOW_DIR)/5_place.odb \
 	    $(BACKEND) flow/cts.tcl 2>&1 | tee $(BACKEND_DIR)/logs/6_cts.log
 
 $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.sum
@@ -73,3 +78,7 @@ clock-report: $(BACKEND_DIR)/final.odb
 
 enable-report: $(BACKEND_DIR)/final.odb
 	$(BACKEND) scripts/enable_report.tcl 2>&1 | tee $(BACKEND_DIR)/logs/enable_report.log
+
+# hold cells of the finished layout by what they protect
+hold-report: $(BACKEND_DIR)/final.odb
+	$(BACKEND) scripts/hold_report.tcl 2>&1 | tee $(BACKEND_DIR)/logs/hold_report.log

@@ -19,7 +19,7 @@ CHECK_SIM := poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps
 SYNTH_NETLIST ?= $(NETLIST)
 EQUIV_STAGES ?= $(FLOW_DIR)/synth/stages
 LAYOUT_ODB ?= $(BACKEND_DIR)/final.odb
-SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.tsv
+SCAN_CHAINS ?= $(BACKEND_DIR)/scan_chains.tsv
 VT_DESIGN ?= $(FINAL_DIR)/$(TOP).def
 VT_SHARE_LIMIT := 32
 
