@@ -64,8 +64,12 @@ $(FLOW_DIR)/5_place.png: $(FLOW_DIR)/5_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=800 \
 	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/5_picture.log 2>&1
 
-check-floorplan: $(FLOW_DIR)/5_place.def
-	python3 scripts/check_floorplan.py --def $< --netlist $(NETLIST) --chains $(FLOW_DIR)/scan_chains.tsv
+# the placed design by default; make signoff gives the finished layout and its chain record
+CHECK_DEF ?= $(FLOW_DIR)/5_place.def
+CHECK_CHAINS ?= $(FLOW_DIR)/scan_chains.tsv
+check-floorplan:
+	@test -f $(CHECK_DEF) || { echo "no layout $(CHECK_DEF)"; exit 1; }
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --netlist $(NETLIST) --chains $(CHECK_CHAINS)
 
 early: $(FLOW_DIR)/5_place.def
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff-early
@@ -74,7 +78,7 @@ early: $(FLOW_DIR)/5_place.def
 include tools/backend.mk
 include tools/checks.mk
 
-.PHONY: macro-views vectors route-check ci ci-function signoff layout-picture
+.PHONY: macro-views vectors route-check ci ci-function signoff final-floorplan layout-picture
 
 # memory views without internal power, read by sign-off
 MACRO_VIEWS := build/views/fakeram_32x46.lib build/views/fakeregfile_32x46.lib
@@ -105,15 +109,40 @@ ci: macro-views
 	$(MAKE) check-floorplan
 
 # from a clean checkout to GDS and the hand-off views, then the sign-off command and the
-# project's own checks
-signoff: macro-views
-	$(MAKE) finish views
-	status=0; \
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) || status=1; \
-	$(MAKE) -k checks clock-report enable-report route-check check-floorplan || status=1; \
+# project's own checks, each in turn whatever the others gave; the summary lists each step with
+# its exit status and wall time; RECORD=1 writes the run's figures to runs/signoff.csv
+SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_SUMMARY := build/signoff-summary.txt
+SIGNOFF_ARGS := $(if $(filter 1,$(RECORD)),--record)
+OWN_CHECKS := equiv scan-sim xcheck vt-share route-check clock-report enable-report final-floorplan views-check \
+    hold-report path-report
+signoff:
+	@mkdir -p build
+	@start=$$(date +%s); : > $(SIGNOFF_SUMMARY); status=0; \
+	step() { name=$$1; shift; begin=$$(date +%s); "$$@"; result=$$?; \
+	    printf '%-16s exit %d after %d s\n' $$name $$result $$(($$(date +%s) - begin)) >> $(SIGNOFF_SUMMARY); \
+	    return $$result; }; \
+	step layout $(MAKE) macro-views finish views || status=1; \
+	run_signoff() { signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff-run.log; }; \
+	step signoff run_signoff || status=1; \
+	for check in $(OWN_CHECKS); do step $$check $(MAKE) $$check || status=1; done; \
+	printf '%-16s exit %d after %d s\n' "make signoff" $$status $$(($$(date +%s) - start)) >> $(SIGNOFF_SUMMARY); \
+	echo "== make signoff summary ($(SIGNOFF_SUMMARY))"; cat $(SIGNOFF_SUMMARY); \
+	grep -h '^SIGNOFF' build/signoff-run.log | tail -n 1; \
 	exit $$status
 
-# the README's picture of the finished layout
-layout-picture: $(FINAL_DIR)/$(TOP).def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=doc/layout.png PICTURE_WIDTH=600 \
-	    openroad -no_init -exit flow/picture.tcl > $(BACKEND_DIR)/logs/layout_picture.log 2>&1
+# the floorplan and scan check on the finished layout with the chains as stitched after the tree
+final-floorplan:
+	$(MAKE) check-floorplan CHECK_DEF=$(FINAL_DEF) CHECK_CHAINS=$(BACKEND_DIR)/scan_chains.tsv
+
+# pictures: the finished layout for the README and the placement for the floorplan document,
+# cells coloured by unit, with the memories, the reserved M7 bands and the pins, without the
+# power grid and the wires
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE_LEFS := $(addprefix --lef ,$(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef)
+layout-picture: scripts/draw_floorplan.py
+	@test -f $(FINAL_DEF) || { echo "no finished layout $(FINAL_DEF)"; exit 1; }
+	@test -f $(FLOW_DIR)/5_place.def || { echo "no placement $(FLOW_DIR)/5_place.def"; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/draw_floorplan.py $(FINAL_DEF) doc/layout.png --width 600 $(PICTURE_LEFS)
+	$(KLAYOUT_PYTHON) scripts/draw_floorplan.py $(FLOW_DIR)/5_place.def doc/placement.png --width 600 $(PICTURE_LEFS)

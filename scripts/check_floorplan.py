@@ -211,12 +211,12 @@ def main():
     result.check(utilization <= target + 0.01, "synthesized netlist fits the outline",
                  f"{100 * utilization:.1f}% of {core_area:.0f} um2 (at most {100 * target + 1:.0f}%)")
     placed_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in design["components"].values()
-                      if c["master"] in sizes)
-    print(f"      placed utilization {100 * placed_area / core_area:.1f}% (cells, taps and macros)")
+                      if c["master"] in sizes and not c["master"].startswith("FILLER"))
+    print(f"      utilization {100 * placed_area / core_area:.1f}% (cells, taps and macros, no fillers)")
 
     # threshold mix
     flavours = [re.search(r"_ASAP7_75t_(L|SL)$", c["master"]) for c in design["components"].values()
-                if not c["master"].startswith("TAPCELL")]
+                if not c["master"].startswith(("TAPCELL", "FILLER"))]
     flavours = [f.group(1) for f in flavours if f]
     slvt = flavours.count("SL") / len(flavours) if flavours else 1.0
     limit = float(settings["slvt_share_max"])
@@ -439,7 +439,14 @@ def check_chains(result, design, settings, chains_path):
                 broken = f"lost after {len(order)} flops"
                 break
             if inst.startswith("scan_out_gate_"):
+                # the gate drives the port, or after the clock tree a buffer ahead of it
                 output = net_of.get((inst, "Y"))
+                for _ in range(4):
+                    buffers = [i for i, p in loads.get(output, []) if p == "A" and
+                               re.match(r"BUF", components[i]["master"])]
+                    if len(buffers) != 1 or len(loads.get(output, [])) != 1:
+                        break
+                    output = net_of.get((buffers[0], "Y"))
                 reaches = any(i == "PIN" and p == f"scan_out[{chain}]" for i, p in design["nets"].get(output, []))
                 if not reaches:
                     broken = f"ends at {inst}, not at scan_out[{chain}]"

@@ -12,12 +12,16 @@ puts "parasitics from [load_parasitics]"
 #   from paths between branches, so 400 ps caps that at 40 ps of the 667 ps period
 # clk to aclk: an offset between the two trees is taken from one side of every crossing path,
 #   so it is held to half of the 30 ps that the constraints already allow for the pins
-# memories: a memory clock more than 40 ps off the registers' mean is no longer on their tree
+# memories: the flow moves a memory's clock gate up the tree while hold into the memory is short,
+#   so a memory clock may lead the registers; it must not lag them by over 10 ps, which costs hold
+#   into the memory, nor lead them by over 80 ps, an eighth of the period, which it takes from
+#   the setup of the memory's inputs
 # slew: sign-off allows 60 ps at register clock pins at the typical corner
 set skew_limit [flow_setting CLOCK_SKEW_LIMIT 60]
 set insertion_limit [flow_setting CLOCK_INSERTION_LIMIT 400]
 set offset_limit [flow_setting CLOCK_OFFSET_LIMIT 15]
-set memory_limit [flow_setting CLOCK_MEMORY_LIMIT 40]
+set memory_lag_limit [flow_setting CLOCK_MEMORY_LAG_LIMIT 10]
+set memory_lead_limit [flow_setting CLOCK_MEMORY_LEAD_LIMIT 80]
 set slew_limit [flow_setting CLOCK_SLEW_LIMIT 60]
 set failures {}
 
@@ -76,9 +80,9 @@ foreach macro [macro_instances] {
         foreach corner $corners {
             set offset [expr {[pin_arrival $pin $corner] - $mean_of(clk,$corner)}]
             append line [format " %s %+6.1f" $corner $offset]
-            if {abs($offset) > $memory_limit} {
-                lappend failures [format "%s is %+.1f ps off the registers at %s, over %s" \
-                    [get_full_name $pin] $offset $corner $memory_limit]
+            if {$offset > $memory_lag_limit || -$offset > $memory_lead_limit} {
+                lappend failures [format "%s is %+.1f ps off the registers at %s, outside -%s to +%s" \
+                    [get_full_name $pin] $offset $corner $memory_lead_limit $memory_lag_limit]
             }
         }
         puts $line

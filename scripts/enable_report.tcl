@@ -37,54 +37,74 @@ set outputs {}
 foreach cell $copies {
     lappend outputs {*}[get_pins -of_objects $cell -filter "direction == output"]
 }
-array set count {gates 0 memories 0 registers 0 ports 0 other 0}
+set kinds {gates registers memories ports other}
+array set label {gates "clock gate enables" registers "register inputs" memories "memory pins" ports ports other other}
+array set members {gates {} registers {} memories {} ports {} other {}}
 set endpoints {}
 foreach pin [get_fanout -from $outputs -endpoints_only] {
     if {[lsearch -exact $outputs $pin] >= 0} continue
     lappend endpoints $pin
     if {[get_property $pin is_port]} {
-        incr count(ports)
+        lappend members(ports) $pin
         continue
     }
     set cell [get_property $pin instance]
     if {[get_property $cell is_clock_gate]} {
-        incr count(gates)
+        lappend members(gates) $pin
     } elseif {[get_property $cell is_macro]} {
-        incr count(memories)
+        lappend members(memories) $pin
     } elseif {[get_property $cell is_sequential]} {
-        incr count(registers)
+        lappend members(registers) $pin
     } else {
-        incr count(other)
+        lappend members(other) $pin
     }
 }
-puts [format "endpoints: %d (clock gate enables %d, memory pins %d, register inputs %d, ports %d, other %d)" \
-    [llength $endpoints] $count(gates) $count(memories) $count(registers) $count(ports) $count(other)]
+puts [format "endpoints: %d (clock gate enables %d, register inputs %d, memory pins %d, ports %d, other %d)" \
+    [llength $endpoints] [llength $members(gates)] [llength $members(registers)] [llength $members(memories)] \
+    [llength $members(ports)] [llength $members(other)]]
 if {![llength $endpoints]} {
     lappend failures "the enable reaches no endpoint"
 }
+if {[llength $members(other)]} {
+    lappend failures "[llength $members(other)] endpoints are neither gate, register, memory nor port"
+}
 
-# worst slack from the enable registers at each corner
-proc worst_from {cells corner side} {
-    set ends [find_timing_paths -from $cells -path_delay $side -scenes $corner -sort_by_slack -group_path_count 1]
-    if {![llength $ends]} {
-        return ""
-    }
+# worst slack from the enable registers to each kind of endpoint, setup at the slow corner and
+# hold at the fast one, in each mode; a kind that has no timed path in a mode is printed as such
+proc worst_to {cells pins scene side} {
+    if {![llength $pins]} { return "" }
+    set ends [find_timing_paths -from $cells -to $pins -path_delay $side -scenes $scene -sort_by_slack \
+        -group_path_count 1]
+    if {![llength $ends]} { return "" }
     return [get_property [lindex $ends 0] slack]
 }
 
-puts [format "%-4s %10s %10s" corner setup hold]
-foreach corner $corners {
-    set setup [worst_from $copies $corner max]
-    set hold [worst_from $copies $corner min]
-    foreach side {setup hold} {
-        set value [set $side]
-        if {$value eq ""} {
-            lappend failures "no $side path from the enable registers at $corner"
-        } elseif {$value < $slack_limit} {
-            lappend failures [format "%s slack at %s is %.1f ps, under %s" $side $corner $value $slack_limit]
+proc shown {value} {
+    if {$value eq ""} { return [format "%10s" "untimed"] }
+    return [format "%10.1f" $value]
+}
+
+puts [format "%-6s %-20s %10s %10s" mode endpoints "setup ss" "hold ff"]
+foreach {mode slow fast} {func ss ff shift shift_ss shift_ff} {
+    foreach kind {gates registers memories ports} {
+        if {![llength $members($kind)]} continue
+        set setup [worst_to $copies $members($kind) $slow max]
+        set hold [worst_to $copies $members($kind) $fast min]
+        puts [format "%-6s %-20s %s %s" $mode $label($kind) [shown $setup] [shown $hold]]
+        foreach side {setup hold} {
+            set value [set $side]
+            if {$value eq ""} {
+                if {$mode eq "func"} {
+                    lappend failures "no $side path to $label($kind) in the functional mode"
+                }
+                continue
+            }
+            if {$value < $slack_limit} {
+                lappend failures [format "%s slack to %s in %s is %.1f ps, under %s" $side $label($kind) $mode \
+                    $value $slack_limit]
+            }
         }
     }
-    puts [format "%-4s %10.1f %10.1f" $corner $setup $hold]
 }
 
 if {[llength $failures]} {
