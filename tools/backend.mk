@@ -18,7 +18,7 @@ CTS_TOOL_ARGS := -max_skew 30
 HOLD_TOOL_ARGS := -hold_missed_only
 export CTS_TOOL_ARGS HOLD_TOOL_ARGS
 
-.PHONY: cts route eco finish views clock-report enable-report hold-report backend
+.PHONY: cts route eco finish views views-check clock-report enable-report hold-report path-report backend
 
 cts: $(BACKEND_DIR)/cts.odb
 route: $(BACKEND_DIR)/route.odb
@@ -82,3 +82,22 @@ enable-report: $(BACKEND_DIR)/final.odb
 # hold cells of the finished layout by what they protect
 hold-report: $(BACKEND_DIR)/final.odb
 	$(BACKEND) scripts/hold_report.tcl 2>&1 | tee $(BACKEND_DIR)/logs/hold_report.log
+
+# the hand-off views against the finished layout: port slacks of the Liberty models against the
+# block's own at each corner, and the LEF abstract against the DEF
+VIEW_CHECK_DIR := $(BACKEND_VIEWS)/check
+views-check:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@for corner in ss ff; do for side in block model; do \
+	    COMPARE_SIDE=$$side COMPARE_CORNER=$$corner $(BACKEND) scripts/compare_views.tcl \
+	        > $(VIEW_CHECK_DIR)/$$side.$$corner.log 2>&1 || \
+	        { echo "port comparison, $$side at $$corner, failed: $(VIEW_CHECK_DIR)/$$side.$$corner.log"; exit 1; }; \
+	done; done
+	python3 scripts/compare_ports.py $(VIEW_CHECK_DIR)/block.ss.log $(VIEW_CHECK_DIR)/model.ss.log \
+	    $(VIEW_CHECK_DIR)/block.ff.log $(VIEW_CHECK_DIR)/model.ff.log
+	python3 scripts/check_lef.py $(BACKEND_VIEWS)/$(TOP).lef $(FINAL_DEF)
+
+# worst setup paths at SS and hold paths at FF of each clock in each mode, one corner a session
+path-report: $(BACKEND_DIR)/final.odb
+	PATH_CORNER=ss $(BACKEND) scripts/path_report.tcl 2>&1 | tee $(BACKEND_DIR)/logs/path_report_ss.log
+	PATH_CORNER=ff $(BACKEND) scripts/path_report.tcl 2>&1 | tee $(BACKEND_DIR)/logs/path_report_ff.log
