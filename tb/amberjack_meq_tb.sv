@@ -143,6 +143,16 @@ module amberjack_meq_tb;
     return low + int'(draw() % (high - low + 1));
   endfunction
 
+  // a second stream for the test's own steps, so that they do not shift the gaps drawn by the port driver
+  int unsigned op_state = 32'h2545_F491;
+
+  function automatic int draw_op(input int low, input int high);
+    op_state ^= op_state << 13;
+    op_state ^= op_state >> 17;
+    op_state ^= op_state << 5;
+    return low + int'(op_state % (high - low + 1));
+  endfunction
+
   // vectors
 
   int taps = 0;
@@ -236,9 +246,21 @@ module amberjack_meq_tb;
   int case_overrun = 0;
   int stalled_valids = 0;
 
+  // cycles left of a stretch in which the enable changes in every cycle, and its last level
+  int toggle_left = 0;
+  bit toggle_level = 1'b1;
+
+  function automatic bit toggle_enable();
+    toggle_left--;
+    toggle_level = !toggle_level;
+    return toggle_level;
+  endfunction
+
   function automatic bit gap_enable();
     int kind;
 
+    if (toggle_left > 0)
+      return toggle_enable();
     if (gap_left > 0) begin
       gap_left--;
       return 1'b0;
@@ -257,6 +279,120 @@ module amberjack_meq_tb;
     return 1'b1;
   endfunction
 
+  // enable gap coverage, printed by the gap runs
+  //
+  // A gap is a maximal run of cycles with smp_en low while traffic runs. It is counted when it ends, so a
+  // gap still open when the counts are printed (the pause at the end of a run) is not counted.
+
+  int cover_single = 0;            // gaps of exactly one cycle
+  int cover_over_frame = 0;        // gaps longer than 16 cycles
+  int cover_over_two_frames = 0;   // gaps longer than 32 cycles
+  int cover_at_boundary = 0;       // gaps whose first low cycle holds back phase 0, a frame boundary
+  int cover_mid_frame = 0;         // gaps that hold back any other phase
+  int cover_through_init = 0;      // inits in which smp_en is low in at least one of the 32 init cycles
+  int cover_through_save = 0;      // gaps that begin after a SAVE write is answered, before its frame ends
+  int cover_through_restore = 0;   // gaps that begin after a RESTORE write is answered, before its frame ends
+  int cover_through_readback = 0;  // gaps that begin after a TAP_SELECT write is answered, before STATUS
+                                   // reads TAP_VALID
+  int cover_toggling = 0;          // stretches of 32 cycles or more of traffic in which smp_en changes in
+                                   // every cycle
+
+  // enabled cycle at which the frame that carries out the requested save or restore ends, -1 if none
+  int save_end = -1;
+  int restore_end = -1;
+  bit readback_pending = 1'b0;
+  // enabled cycle that the datapath had reached when the last register write was accepted
+  int accept_enabled = 0;
+
+  bit gap_open = 1'b0;
+  int gap_length = 0;
+  bit gap_boundary = 1'b0;
+  bit gap_in_save = 1'b0;
+  bit gap_in_restore = 1'b0;
+  bit gap_in_readback = 1'b0;
+  bit traffic_enable = 1'b0;
+  int alternation = 0;
+
+  function automatic void end_gap();
+    if (gap_open) begin
+      if (gap_length == 1)
+        cover_single++;
+      if (gap_length > FRAME)
+        cover_over_frame++;
+      if (gap_length > 2 * FRAME)
+        cover_over_two_frames++;
+      if (gap_boundary)
+        cover_at_boundary++;
+      else
+        cover_mid_frame++;
+      if (gap_in_save)
+        cover_through_save++;
+      if (gap_in_restore)
+        cover_through_restore++;
+      if (gap_in_readback)
+        cover_through_readback++;
+    end
+    gap_open = 1'b0;
+  endfunction
+
+  // called in every cycle of traffic, before the enabled cycle is counted
+  function automatic void note_traffic_enable(input bit enable);
+    alternation = (alternation > 0 && enable != traffic_enable) ? alternation + 1 : 1;
+    traffic_enable = enable;
+    if (alternation == 2 * FRAME)
+      cover_toggling++;
+    if (enable) begin
+      end_gap();
+    end else begin
+      if (!gap_open) begin
+        gap_open = 1'b1;
+        gap_length = 0;
+        gap_boundary = next_cycle % FRAME == 0;
+        gap_in_save = next_cycle < save_end;
+        gap_in_restore = next_cycle < restore_end;
+        gap_in_readback = readback_pending;
+      end
+      gap_length++;
+    end
+  endfunction
+
+  // init: the 32 rising clk edges before the one at which READY rises, counted from the release of rst_n
+  int  release_edges = 0;
+  bit  init_enable_low = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      release_edges = 0;
+      init_enable_low = 1'b0;
+    end else if (release_edges < READY_EDGE) begin
+      release_edges++;
+      if (release_edges >= READY_EDGE - INIT_CYCLES && smp_en !== 1'b1)
+        init_enable_low = 1'b1;
+      if (release_edges == READY_EDGE - 1 && init_enable_low)
+        cover_through_init++;
+    end
+  end
+
+  task automatic report_gap_coverage(input string title, input bit required);
+    string names [10];
+    int    counts [10];
+    string line;
+
+    names = '{"single", "over_frame", "over_two_frames", "at_boundary", "mid_frame", "through_init",
+              "through_save", "through_restore", "through_readback", "toggling"};
+    counts = '{cover_single, cover_over_frame, cover_over_two_frames, cover_at_boundary, cover_mid_frame,
+               cover_through_init, cover_through_save, cover_through_restore, cover_through_readback,
+               cover_toggling};
+    line = title;
+    for (int k = 0; k < 10; k++)
+      line = {line, $sformatf(" %s=%0d", names[k], counts[k])};
+    $display("%s", line);
+    if (required)
+      for (int k = 0; k < 10; k++)
+        if (counts[k] == 0)
+          fail($sformatf("gap coverage: no gap of kind %s in test %s", names[k], test_name));
+  endtask
+
   task automatic drive_sample_port();
     bit           enable;
     bit           valid;
@@ -269,7 +405,7 @@ module amberjack_meq_tb;
     last_started = now_started;
     last_cycle = now_cycle;
 
-    enable = idle_enable;
+    enable = (!traffic_on && toggle_left > 0) ? toggle_enable() : idle_enable;
     valid = 1'b0;
     data = gaps_on ? {draw(), draw(), draw(), draw(), draw()} : smp_data;
     holding = 1'b0;
@@ -300,7 +436,7 @@ module amberjack_meq_tb;
       end
       window = next_cycle + int'(enable);
       if (next_pair < pair_limit && pair_time(next_pair) == window
-          && (!gaps_on || holding || draw() % 4 != 0)) begin
+          && (!gaps_on || holding || toggle_left > 0 || draw() % 4 != 0)) begin
         valid = 1'b1;
         data = input_words[next_pair][159:0];
         next_pair++;
@@ -331,6 +467,13 @@ module amberjack_meq_tb;
       end
       if (valid && !enable)
         stalled_valids++;
+    end
+
+    if (traffic_on && started) begin
+      note_traffic_enable(enable);
+    end else begin
+      end_gap();
+      alternation = 0;
     end
 
     now_enable = enable;
@@ -470,6 +613,7 @@ module amberjack_meq_tb;
       if (s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
         accepted = 1'b1;
         accept_edge = edges;
+        accept_enabled = next_cycle;
         write_outstanding = 1'b1;
         return;
       end
@@ -556,15 +700,26 @@ module amberjack_meq_tb;
 
   task automatic note_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobes,
                             input logic [1:0] response);
+    int boundary_end;
+
     if (response !== OKAY)
       return;
     case (address & 8'hFC)
+      // the request is carried out in the frame after the next boundary, a save after a restore due with it
+      COMMAND_ADDRESS: begin
+        boundary_end = FRAME * (accept_enabled / FRAME + 2);
+        if (strobes[0] && data[1])
+          restore_end = boundary_end;
+        if (strobes[0] && data[0])
+          save_end = restore_end == boundary_end ? boundary_end + FRAME : boundary_end;
+      end
       CONTROL_ADDRESS:    expected_control = merge(expected_control, data, strobes, 32'h1);
       STEP_ADDRESS:       expected_step = merge(expected_step, data, strobes, 32'h1F);
       LOOP_ADDRESS:       expected_loop = merge(expected_loop, data, strobes, 32'h1F1F);
       TAP_SELECT_ADDRESS: begin
         expected_tap_select = merge(expected_tap_select, data, strobes, 32'hF0F);
         tap_select_known = 1'b1;
+        readback_pending = 1'b1;
       end
       EVENTS_ADDRESS: begin
         missed_count = clear_bytes(missed_count, strobes[1:0]);
@@ -625,6 +780,8 @@ module amberjack_meq_tb;
     axi_read(address, data, response);
     if (response !== expected)
       fail($sformatf("read of 0x%02h answered %b, expected %b", address, response, expected));
+    if ((address & 8'hFC) == STATUS_ADDRESS && response === OKAY && data[3] === 1'b1)
+      readback_pending = 1'b0;
   endtask
 
   task automatic check_register(input logic [7:0] address, input logic [31:0] expected,
@@ -801,6 +958,9 @@ module amberjack_meq_tb;
     overrun_count = 0;
     symbols_seen = 0;
     stable_check = 1'b0;
+    save_end = -1;
+    restore_end = -1;
+    readback_pending = 1'b0;
     reset_expected_settings();
   endtask
 
@@ -1598,6 +1758,203 @@ module amberjack_meq_tb;
     check_counters();
   endtask
 
+  // second part of the gaps runs: gaps through init, save, restore and readback, and a stretch of toggling,
+  // on the events case, whose register writes hold the saves and restores that its vectors follow
+
+  // enabled cycle from which the taps are the case's final taps, -1 if the case has no such frame
+  int stable_cycle = -1;
+  int exact_readbacks = 0;
+  int open_readbacks = 0;
+
+  task automatic wait_enabled(input int enabled_cycle);
+    for (int waited = 0; next_cycle < enabled_cycle; waited++) begin
+      if (waited > 100000) begin
+        fail($sformatf("enabled cycle %0d never reached", enabled_cycle));
+        return;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // A readback of a random tap. A forced one is requested in a pause, runs at most three enabled cycles,
+  // which cannot reach stage A of its FIR, and pauses again, so that STATUS must show it pending. Its
+  // result is checked against the case's final taps once those are in force, and for completion before.
+  task automatic gap_readback(input bit forced);
+    logic [45:0] tap;
+    int          lane;
+    int          fir;
+    bit          exact;
+
+    lane = draw_op(0, taps - 1);
+    fir = draw_op(0, 15);
+    if (forced) begin
+      pause_now();
+      fir = (next_cycle % FRAME + 3 + draw_op(0, 11)) % FRAME;
+    end
+    exact = stable_cycle >= 0 && next_cycle >= stable_cycle;
+    write_register(TAP_SELECT_ADDRESS, tap_select_word(lane, fir));
+    if (forced) begin
+      resume();
+      pause_at(next_cycle + draw_op(1, 3));
+      check_register(STATUS_ADDRESS, STATUS_READY | STATUS_RUNNING | STATUS_TAP_PENDING, 32'h1B);
+      wait_cycles(draw_op(0, 30));
+      resume();
+    end
+    wait_tap_valid();
+    read_tap_result(tap);
+    if (exact) begin
+      exact_readbacks++;
+      if (tap !== tap_words[16 * lane + fir])
+        fail($sformatf("readback of lane %0d FIR %0d in gaps gave (I %0d, Q %0d), expected (I %0d, Q %0d)", lane,
+                       fir, $signed(tap[22:0]), $signed(tap[45:23]), $signed(tap_words[16 * lane + fir][22:0]),
+                       $signed(tap_words[16 * lane + fir][45:23])));
+    end else begin
+      open_readbacks++;
+    end
+  endtask
+
+  // readbacks, and the toggling stretch if asked, at random enabled cycles that leave room before limit
+  task automatic gap_operations(input int limit, input bit with_toggle);
+    int last;
+    int count;
+
+    last = limit - 12 * FRAME;
+    if (with_toggle && next_cycle < last) begin
+      wait_enabled(next_cycle + draw_op(0, (last - next_cycle) / 2));
+      toggle_left = draw_op(2, 5) * 2 * FRAME;
+      while (toggle_left > 0)
+        @(negedge clk);
+    end
+    count = draw_op(1, 3);
+    for (int r = 0; r < count && next_cycle < last; r++) begin
+      wait_enabled(next_cycle + draw_op(0, (last - next_cycle) / (count - r)));
+      gap_readback(draw_op(0, 1) == 1);
+    end
+  endtask
+
+  // a pause in the frame that carries out the save or restore written for frame, or before it if the pause
+  // for the next writes comes first
+  task automatic command_gap(input int frame, input int limit);
+    int low;
+    int high;
+
+    low = FRAME * (frame + 1);
+    high = FRAME * (frame + 2) - 1 < limit - 1 ? FRAME * (frame + 2) - 1 : limit - 1;
+    if (low < next_cycle + 1)
+      low = next_cycle + 1;
+    if (low > high) begin
+      low = next_cycle + 1;
+      high = limit - 1;
+    end
+    if (low > high)
+      return;
+    pause_at(draw_op(low, high));
+    wait_cycles(draw_op(0, 40));
+    resume();
+  endtask
+
+  task automatic test_gap_ops();
+    int          stop_frame [MAX_EVENTS];
+    int          stop_cycle [MAX_EVENTS];
+    int          stop_count;
+    int          freeze_from;
+    int          last_command;
+    int          frame;
+    int          index;
+    bit          command;
+    logic [31:0] data;
+
+    // traffic stops before the case changes, and the core reset below follows
+    drive_point();
+    forget_core_state();
+    load_case("events");
+    watchdog_cycles = cycle + 5 * FRAME * symbol_count + 60000;
+
+    // the taps are the final ones once frozen and past the last save or restore, which may wait a frame
+    freeze_from = -1;
+    last_command = -1;
+    for (int e = 0; e < event_count; e++) begin
+      if (event_words[e][63:32] == 32'(CONTROL_ADDRESS))
+        freeze_from = event_words[e][0] ? int'(event_words[e][95:64]) : -1;
+      if (event_words[e][63:32] == 32'(COMMAND_ADDRESS))
+        last_command = int'(event_words[e][95:64]);
+    end
+    if (freeze_from >= 0)
+      stable_cycle = FRAME * ((freeze_from > last_command + 2 ? freeze_from : last_command + 2) + 1);
+
+    // a core reset with the enable low into init, then toggling in every cycle to past the end of init
+    drive_point();
+    idle_enable = 1'b0;
+    rst_n = 1'b0;
+    close_port_after(12);
+    wait_cycles(16);
+    drive_point();
+    rst_n = 1'b1;
+    open_port_after(INIT_CYCLES);
+    fork
+      begin
+        wait_cycles(draw_op(6, 24));
+        toggle_left = 2 * INIT_CYCLES;
+      end
+    join_none
+    first_access(STATUS_ADDRESS, data);
+    if (data !== STATUS_READY)
+      fail($sformatf("STATUS reads 0x%08h after a core reset with the enable low and toggling", data));
+    check_settings();
+    while (toggle_left > 0)
+      @(negedge clk);
+    idle_enable = 1'b1;
+
+    // each frame with register writes, paused at a random phase of the frame before it, as the case places them
+    stop_count = 0;
+    for (int e = 0; e < event_count; e++) begin
+      frame = int'(event_words[e][95:64]);
+      if (frame > 0 && (stop_count == 0 || stop_frame[stop_count - 1] != frame)) begin
+        stop_frame[stop_count] = frame;
+        stop_cycle[stop_count] = FRAME * frame + draw_op(0, FRAME - 1);
+        stop_count++;
+      end
+    end
+
+    apply_events(1'b1);
+    stalled_valids = 0;
+    start_traffic(symbol_count, 1'b1);
+    index = 0;
+    for (int s = 0; s < stop_count; s++) begin
+      gap_operations(stop_cycle[s], s == 0);
+      pause_at(stop_cycle[s]);
+      command = 1'b0;
+      for (; index < event_count && int'(event_words[index][95:64]) <= stop_frame[s]; index++) begin
+        if (int'(event_words[index][95:64]) == stop_frame[s]) begin
+          write_register(event_words[index][39:32], event_words[index][31:0]);
+          command |= event_words[index][63:32] == 32'(COMMAND_ADDRESS);
+        end
+      end
+      wait_cycles(4);
+      resume();
+      if (command)
+        command_gap(stop_frame[s], s + 1 < stop_count ? stop_cycle[s + 1] : FRAME * (symbol_count + 2));
+    end
+
+    // the end of the case and the frames after it, with the final taps in force
+    gap_operations(FIRST_OUTPUT + FRAME * (symbol_count - 1), 1'b0);
+    wait_outputs(symbol_count);
+    for (int r = 0; r < 4; r++)
+      gap_readback(r % 2 == 1);
+    pause_now();
+    $display("events case: %0d symbols by cycle %0d, %0d pairs sent in stalled cycles", symbol_count, cycle,
+             stalled_valids);
+    $display("%0d readbacks checked against the final taps, %0d before them checked for completion only",
+             exact_readbacks, open_readbacks);
+    if (stalled_valids == 0)
+      fail("no pair was sent in a stalled cycle");
+    if (exact_readbacks == 0)
+      fail("no readback was checked against the final taps");
+    check_counters();
+    check_settings();
+    check_register(COMMAND_ADDRESS, 32'h0);
+  endtask
+
   initial begin
     int seed;
 
@@ -1607,12 +1964,19 @@ module amberjack_meq_tb;
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
     if (random_state == 0)
       random_state = 1;
+    op_state = 32'h2545_F491 ^ (32'(seed) * 32'h27D4_EB2F);
+    if (op_state == 0)
+      op_state = 1;
     $display("test %s seed %0d clk period %0.4f ns", test_name, seed, period_ns);
 
     power_up(test_name == "idle_reset");
     case (test_name)
       "workload":    test_workload();
-      "gaps":        test_gaps();
+      "gaps": begin
+        test_gaps();
+        report_gap_coverage("gaps of the workload part:", 1'b0);
+        test_gap_ops();
+      end
       "registers":   test_registers();
       "events":      run_frozen_case("events");
       "sweep":       run_frozen_case("sweep");
@@ -1625,6 +1989,8 @@ module amberjack_meq_tb;
       default:       fail($sformatf("no test named %s", test_name));
     endcase
     wait_cycles(8);
+    if (test_name == "gaps")
+      report_gap_coverage("GAP COVERAGE", 1'b1);
     finish_bench();
   end
 

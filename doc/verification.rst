@@ -1,0 +1,176 @@
+Verification
+============
+
+This page gives the enable gaps that the testbench's gap runs cover. The
+enable, init, save, restore and readback are as in the Amberjack-MEQ
+specification, sections Input and frame alignment; Settings, save, restore
+and readback; and Init.
+
+Gap runs
+--------
+
+The gap runs are ``+test=gaps +seed=1`` and ``+test=gaps +seed=2``. Each has
+two parts, and every symbol of both is checked bit-exactly against the
+model's vectors.
+
+- Workload part: the ``workload`` case, 1000 symbols, with random gaps of 1
+  to 500 cycles.
+- Events part: a core reset with ``smp_en`` low from the reset into init,
+  then toggling in every cycle to past the end of init; then the ``events``
+  case, 500 symbols, with the same random gaps. Its register writes,
+  including the saves and restores that its vectors follow (frames 150,
+  330, 380, 381 and 440), are written in a pause at a random phase of the
+  frame before. A pause at a random cycle of the frame that carries out
+  each save or restore follows, or before that frame when the next writes
+  come first. Readbacks are requested at random cycles, half of them in a
+  pause, followed by one to three enabled cycles and a second pause in
+  which ``STATUS`` must read ``TAP_PENDING``. One stretch of 64 to 160
+  cycles toggles the enable in every cycle.
+
+A gap is a maximal run of cycles with ``smp_en`` low while traffic runs,
+counted when it ends, so the bench's own pauses count too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - kind
+     - counted
+     - produced by
+   * - ``single``
+     - gaps of one cycle
+     - random gaps, toggling
+   * - ``over_frame``
+     - gaps longer than 16 cycles
+     - random gaps, pauses
+   * - ``over_two_frames``
+     - gaps longer than 32 cycles
+     - random gaps, pauses
+   * - ``at_boundary``
+     - gaps whose first low cycle holds back phase 0
+     - random gaps, pauses
+   * - ``mid_frame``
+     - gaps that hold back any other phase
+     - random gaps, pauses
+   * - ``through_init``
+     - inits with ``smp_en`` low in one of their 32 cycles or more
+     - events part, core reset
+   * - ``through_save``
+     - gaps that begin after a ``SAVE`` write is answered and before the
+       frame that carries it out ends
+     - events part
+   * - ``through_restore``
+     - the same for ``RESTORE``
+     - events part
+   * - ``through_readback``
+     - gaps that begin after a ``TAP_SELECT`` write is answered and before
+       ``STATUS`` reads ``TAP_VALID``
+     - events part
+   * - ``toggling``
+     - stretches of 32 cycles or more of traffic in which ``smp_en``
+       changes in every cycle
+     - events part
+
+Counts
+------
+
+Each run prints its counts after the workload part and for the whole run,
+in the line ``GAP COVERAGE``, and fails if a kind counts zero in the whole
+run. The counts below are workload part / whole run, from ``make bench``
+(the project's simulator) and from the sign-off ``bench`` check
+(Verilator), at ``TAPS`` 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - kind
+     - ``make bench``, seed 1
+     - ``make bench``, seed 2
+     - sign-off, seed 1
+     - sign-off, seed 2
+   * - ``single``
+     - 298 / 471
+     - 305 / 497
+     - 303 / 475
+     - 305 / 520
+   * - ``over_frame``
+     - 152 / 234
+     - 152 / 238
+     - 150 / 240
+     - 150 / 217
+   * - ``over_two_frames``
+     - 103 / 145
+     - 82 / 126
+     - 101 / 154
+     - 82 / 119
+   * - ``at_boundary``
+     - 289 / 422
+     - 298 / 431
+     - 293 / 427
+     - 298 / 433
+   * - ``mid_frame``
+     - 619 / 992
+     - 642 / 1033
+     - 619 / 1001
+     - 635 / 1040
+   * - ``through_init``
+     - 0 / 1
+     - 0 / 1
+     - 0 / 1
+     - 0 / 1
+   * - ``through_save``
+     - 0 / 7
+     - 0 / 6
+     - 0 / 7
+     - 0 / 5
+   * - ``through_restore``
+     - 0 / 8
+     - 0 / 5
+     - 0 / 9
+     - 0 / 13
+   * - ``through_readback``
+     - 0 / 26
+     - 0 / 30
+     - 0 / 30
+     - 0 / 34
+   * - ``toggling``
+     - 0 / 1
+     - 0 / 1
+     - 0 / 1
+     - 0 / 1
+
+The two simulators order the bench's processes at one clock edge
+differently, so pauses can move by a cycle and the gaps drawn after them
+differ. The workload part under ``make bench`` takes the same cycles as
+before the counts were added (32,913 and 30,650 for seeds 1 and 2).
+
+With the toggling stretch taken out, or with the enable high through init,
+a copy of the testbench failed ``+test=gaps +seed=1`` under the project's
+simulator with ``gap coverage: no gap of kind toggling in test gaps`` and
+``... through_init ...``. With the pauses in the save and restore frames
+taken out, the run still passed with ``through_save=5`` and
+``through_restore=3``, from random gaps, readback pauses and the pause for
+the writes of frame 381 while the save from frame 380 waits.
+
+Not covered or not bit-exact
+----------------------------
+
+- Readbacks before the ``events`` case's final taps are in force (frame 442
+  on) are checked for completion only, because the vectors hold only the
+  final taps; later ones are compared with them. Per run 5 to 7 were
+  compared and 13 to 15 checked for completion only.
+- Saves and restores come only at the ``events`` case's frames; the phase of
+  the write and the gaps around it are random.
+- One init per run has the enable low; after it only ``STATUS``, the
+  settings and the bit-exact symbols of the ``events`` part are checked.
+- Toggling comes from one stretch per run, not from the random gaps.
+- ``through_save``, ``through_restore`` and ``through_readback`` are timed
+  from the write's response, the boundary from the enabled cycle at which
+  the write was taken, and a readback's end from the ``STATUS`` poll that
+  sees it, a few cycles after the capture. Only the readbacks in a pause are
+  confirmed pending by the block.
+- The gap runs are not among the runs at other tap counts
+  (``make bench-taps``).
+- The sign-off bench allows twelve runs at most, and there are twelve, so
+  these cases extend the two gap runs instead of forming a run of their own.
