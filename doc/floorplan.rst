@@ -10,11 +10,28 @@ find every object by query, so the same scripts serve any ``TAPS`` from 6 to
 Outline
 -------
 
-The core is sized from the synthesized netlist at 62% utilization,
-counting the memories, with a 1.5:1 aspect ratio and the long side east to
-west. At ``TAPS = 10`` the netlist holds 11,940 um2 of cells and memories
-(the memories 1,294 um2), which gives a core of 170.10 x 113.40 um (420 rows
-of 3150 sites) and a die of 174.42 x 117.72 um with a 2.16 um margin.
+The outline is fixed in the flow settings and every later synthesis, ECO
+or layout must fit into it. It was derived from the netlist frozen with the
+RTL (commit 2a1e9c9, ``TAPS = 10``) at the specification's starting
+utilization of 62%, counting the memories, with a 1.5:1 aspect ratio and
+the long side east to west. That netlist holds 11,940 um2 of cells and
+memories (the memories 1,294 um2), so the core needs 19,258 um2, which
+rounds to 420 rows of 3,150 sites: a core of 170.10 x 113.40 um (19,289 um2)
+and a die of 174.42 x 117.72 um (20,533 um2) with a 2.16 um margin. The
+floorplan check holds the placed and the finished layout to these figures.
+The finished layout of run 007 fills 70.8% of the core with cells, taps and
+memories.
+
+.. image:: placement.png
+   :width: 600
+
+The placement of run 007, coloured by unit: input and sample memories
+(blue, west), the ten lanes (two shades of orange, five rows of two around
+the tap memories), the sum tree (green strip), the phase trackers (purple,
+east) with the output registers (red), and the AXI engine with the
+register file (teal strip, south). Cells that synthesis named take the unit
+of most of their neighbours; the few left are grey. The hatched stripes are
+the reserved M7 bands.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +92,7 @@ Routing layers and the M7 reservation
 
 Signals use M2 to M7 and clocks M4 to M7. M8 and M9 are left to the chip.
 Every 272nd M7 track starts a period of which the middle 91 tracks are
-blocked for routing, so 910 of the 2,726 M7 tracks (33.4%) in ten evenly
+blocked for routing, so 910 of the 2,725 M7 tracks of the layout (33.4%) in ten evenly
 spaced vertical bands stay free for the chip's packet buses. The LEF leaves
 these bands without obstruction.
 
@@ -117,11 +134,20 @@ Clocks
 ------
 
 ``clk`` and ``aclk`` each have their own tree from their pins on the south
-edge. The memories' clock pins, behind their wrappers' clock gates, hang on
-the register tree rather than a tree of their own, so they are clocked with
-their registers. The clock gates of the register groups sit at the leaves.
-``aclk`` is balanced against ``clk`` because the two exchange requests
-through synchronous paths.
+edge. The clock gates of the register groups sit at the leaves. ``aclk`` is
+balanced against ``clk`` because the two exchange requests through
+synchronous paths.
+
+The memories' clock pins, behind their wrappers' clock gates, hang on the
+register tree rather than a tree of their own. A memory asks for 50 ps of
+hold at every input, where a flip-flop asks for about 5 ps, so after the
+tree is built each memory's clock gate is moved up its branch, one buffer
+stage at a time, while the hold slack into the memory is under 10 ps. A
+step is taken back if the setup slack into the memory or into the gate's
+enable would fall under 30 ps, the hold slack of the read paths under
+15 ps, or any worst slack of the design by over 1 ps. Six memories moved
+one stage. The clock report allows a memory clock to lead the registers'
+mean by up to 80 ps and to lag it by up to 10 ps.
 
 .. list-table::
    :header-rows: 1
@@ -134,31 +160,31 @@ through synchronous paths.
    * - ``clk``
      - SS
      - 10,707
-     - 222.2 ps
-     - 24.3 ps
+     - 223.0 ps
+     - 27.1 ps
    * - ``aclk``
      - SS
      - 68
-     - 220.6 ps
-     - 1.0 ps
+     - 221.6 ps
+     - 0.9 ps
    * - ``clk``
      - FF
      - 10,707
-     - 133.8 ps
-     - 22.3 ps
+     - 134.4 ps
+     - 25.1 ps
    * - ``aclk``
      - FF
      - 68
-     - 129.5 ps
-     - 1.1 ps
+     - 130.0 ps
+     - 1.3 ps
 
-These figures are from ``make clock-report`` on the routed layout of run
-003. The tap memories' clock pins arrive 14 to 22 ps before the registers'
-mean at SS.
+These figures are from ``make clock-report`` on the layout of run 007. The
+memory clocks arrive from 57.6 ps before to 1.8 ps after the registers'
+mean at SS, the earliest those of the moved gates.
 
 The registered symbol enable has one copy per lane, per phase tracker and
 for each other unit, so that each copy drives one region. It reaches 249
-clock gate enables and 133 register inputs.
+clock gate enables, 133 register inputs and one port (``sym_valid``).
 
 Scan
 ----
@@ -166,7 +192,12 @@ Scan
 Every flip-flop but the first two stages of each reset synchronizer is
 swapped to the kit's scan flip-flop after the floorplan and stitched by
 location after a first global placement into eight chains: seven of 1,529
-or 1,530 flip-flops on ``clk`` and one of 66 on ``aclk``. ``scan_out`` is
-ANDed with ``scan_en``, so it is 0 in functional mode. The chain order,
-with the inversion at each flip-flop, is written beside the placed layout
-for the scan shift simulation.
+or 1,530 flip-flops on ``clk`` and one of 66 on ``aclk``. Once the clock
+tree is built, the chains are stitched again leaf by leaf, with the same
+lengths: the leaves of a chain follow each other in a snake by their
+centroid, and the flops of a leaf in a snake of two-row bands. A chain then
+changes leaf about once in 16 flip-flops, and the short QN to SI paths need
+hold cells only where they step to a later leaf. ``scan_out`` is ANDed
+with ``scan_en``, so it is 0 in functional mode. The chain order, with the
+inversion at each flip-flop, is written beside the routed layout for the
+scan shift simulation and the floorplan check.

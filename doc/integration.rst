@@ -2,39 +2,181 @@ Integration notes
 =================
 
 Amberjack-MEQ is delivered as a hard macro for the chip's receive path. The
-chip carries two instances, one per carrier, and each is placed, powered and
-timed alone. This note lists what the chip must provide and what it can
-expect at the macro's boundary. Sizes, pin positions and measured figures
-are in the hand-off views and the run records.
+chip carries two instances, one per carrier, and each is placed, powered,
+timed and tested alone. The figures below are from the layout of record,
+built by ``make signoff`` at the commit that the README names (run 007 in
+``runs/``), unless a row names another run.
+
+Hand-off views
+--------------
+
+``make views`` writes every view from the finished layout into
+``build/backend/views``, and ``make finish`` writes the GDS and the DEF into
+``build/final``. Each timing view and its parasitics come from a session
+with one corner loaded, so the fast view carries fast delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - corner, mode
+     - make target
+   * - layout
+     - ``amberjack_meq.gds``, ``amberjack_meq.def``
+     - all
+     - ``finish``
+   * - abstract
+     - ``amberjack_meq.lef``
+     - all
+     - ``views``
+   * - gate netlist, without fillers and taps
+     - ``amberjack_meq.v``
+     - all
+     - ``views``
+   * - timing model
+     - ``amberjack_meq.ss.lib``, ``amberjack_meq.ff.lib``
+     - SS and FF, ``func``
+     - ``views``
+   * - parasitics
+     - ``amberjack_meq.ss.spef``, ``amberjack_meq.ff.spef``
+     - SS and FF
+     - ``views``
+   * - constraints
+     - ``amberjack_meq.func.sdc``, ``amberjack_meq.shift.sdc``
+     - ``func``, ``shift``
+     - ``views``
+
+The timing models are written from the functional constraints without
+``set_driving_cell``, so no arc contains the block's own port driver. Each
+model gives the block's clock insertion delay as the clock pin's
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which a timer
+applies only to a propagated clock. ``make views-check`` times 20 ports of
+every group at both corners on the block and on its model, with the same
+plain constraints, and requires the two to agree within 3 ps. It also
+holds the LEF to the DEF: die size, every pin on its layer and die edge, and
+no M7 shape in a reserved band. Run 008 gives the figures.
+
+Outline and placement
+---------------------
+
+The die is 174.42 x 117.72 um (20,533 um2), with the origin at its lower
+left corner. The core is 2.16 um inside the die on every side. The block
+needs no halo for its own sake, because its cells stop 2.16 um inside the
+edge and its pins lie on the edge. The chip must keep its standard-cell rows
+at least 2.16 um clear of the block, so that no cell of the chip reaches
+the block's pin shapes, and give each edge with pins a routing channel for
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+   * - west
+     - ``smp_valid``, ``smp_en``, ``smp_data[159:0]``, each stream in its
+       own quarter from the north
+     - M4
+   * - east
+     - ``sym_valid``, ``sym_data[135:0]``, each stream in its own quarter
+       from the north
+     - M4
+   * - south
+     - ``s_axi_*`` east of the middle, ``scan_*`` west of it, ``clk``,
+       ``aclk``, ``rst_n`` and ``aresetn`` within 1.5 um of the middle
+     - M5
+
+The block may be placed in orientations N, FN, FS and S, which keep the
+reserved M7 bands vertical. It must not be rotated by 90 degrees.
+
+Reserved M7 bands
+-----------------
+
+The block has no wire, pin or obstruction on M7 in ten vertical bands,
+which leave 910 of its 2,725 M7 tracks (33.4%) to the chip's packet buses.
+The M7 tracks start at x = 0.016 um with a pitch of 0.064 um, and the chip
+should place the block so that these coincide with its own M7 tracks. The
+bands, in um from the die's west edge in orientation N:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - x from
+     - x to
+   * - 1
+     - 5.760
+     - 11.552
+   * - 2
+     - 23.168
+     - 28.960
+   * - 3
+     - 40.576
+     - 46.368
+   * - 4
+     - 57.984
+     - 63.776
+   * - 5
+     - 75.392
+     - 81.184
+   * - 6
+     - 92.800
+     - 98.592
+   * - 7
+     - 110.208
+     - 116.000
+   * - 8
+     - 127.616
+     - 133.408
+   * - 9
+     - 145.024
+     - 150.816
+   * - 10
+     - 162.432
+     - 168.224
+
+Each band is 5.792 um wide and the bands repeat every 17.408 um. In
+orientations FN and S a band from ``x0`` to ``x1`` lies from
+``174.42 - x1`` to ``174.42 - x0``, so the bands of a mirrored copy are
+0.436 um off those of an unmirrored one.
+
+Power
+-----
+
+The supply pins are ``VDD`` and ``VSS``, each on the block's M7 straps, two
+pairs in each gap between reserved bands. M8 and M9 are free for the chip's
+grid, which must connect to every strap. At the sustained workload the
+block draws 86.9 mW (run 007) at the typical corner, of which the 14 memories are
+29 mW: the memory views carry no internal power, so the statement of work's
+2.5 mW for each tap memory and 1.0 mW for each sample memory are added.
+
+The static drop inside the block is held to 2% of the supply per rail at
+that power. It is measured from the M7 strap pins, taken as ideal supplies,
+to every cell and memory supply pin, and reads 1.26% on VDD and 1.37% on VSS, worst at the sample memory of stream 0 (run 007). This is the
+block's share of the 2% budget. The drop in the chip's M8 and M9 grid and
+its bumps adds to it, so the chip must hold its own share to what remains.
 
 Clocks
 ------
 
 ``clk`` (1.5 GHz) and ``aclk`` (750 MHz, ``clk`` divided by two) must have
-aligned rising edges at the macro's pins. The AXI engine on ``aclk`` and the
-register file on ``clk`` exchange requests through registers timed as
-synchronous paths, with no synchronizer, so the skew between the two pins is
-part of those paths' budget.
+aligned rising edges at the block's pins. The AXI engine on ``aclk`` and
+the register file on ``clk`` exchange requests through registers timed as
+synchronous paths, with no synchronizer, so the skew between the two pins
+is part of those paths' budget.
 
 - The two pins must arrive within 30 ps of each other at the slow and the
   fast corner.
-- The macro's constraints add these 30 ps to the setup and hold uncertainty
+- The block's constraints add these 30 ps to the setup and hold uncertainty
   of every path between the two clocks. Chip sign-off must check the pin
-  skew at both corners, because the macro's Liberty model shows only its
+  skew at both corners, because the block's timing model shows only its
   ports, not these internal paths.
 
-In mode ``shift`` both clocks run at 4 ns with ``scan_en`` at 1.
-
-Resets
-------
-
-Both resets may be asserted asynchronously and are released inside the
-macro through synchronizers with two further plain stages, so the chip needs
-no reset synchronizer of its own for them. A reset of one domain alone is
-allowed at any time, with the outcomes given in the specification, section
-Resets. After ``rst_n`` rises, the macro initializes its memories for 32
-cycles of ``clk``, whatever ``smp_en`` does, and the AXI port opens
-afterwards.
+The block's trees have an insertion delay of about 220 ps at SS and 130 ps
+at FF from the pins to the registers, and the port budgets count from the
+mean arrival at the registers. The chip can take the insertion delay from
+the timing model's clock tree arcs.
 
 Port timing
 -----------
@@ -43,42 +185,92 @@ Port timing
    :header-rows: 1
 
    * - group
-     - edge
-     - budget inside the macro
+     - budget inside the block
    * - ``smp_valid``, ``smp_data``, ``smp_en``
-     - west
-     - input delay up to 300 ps
+     - input delay up to 300 ps of ``clk``, hold from 0 ps
    * - ``sym_valid``, ``sym_data``
-     - east
-     - output delay up to 270 ps
+     - output delay up to 270 ps of ``clk``, hold from 0 ps
    * - ``s_axi_*``
-     - south
-     - input and output delay up to 650 ps of ``aclk``
+     - input and output delay up to 650 ps of ``aclk``, hold from 0 ps
    * - ``scan_*``
-     - south
-     - 50% of the 4 ns shift period
+     - half of the 4 ns shift period
 
-Budgets count from the mean clock arrival at the macro's registers. Each
+Budgets count from the mean clock arrival at the block's registers. Each
 input is driven by a cell as strong as BUFx2_ASAP7_75t_L and each output
-sees 5 fF.
+sees 5 fF. The block met every budget at SS, TT and FF, and its worst
+slacks are +9.7 ps of setup at SS and +6.3 ps of hold at FF (run 007).
+Hold inside a block can read a few ps worse in flat chip timing than in the
+block alone, so the chip's flat timing should confirm the block's worst
+hold paths, the ``clk`` to ``aclk`` transfers of the register file.
 
-Power and routing
------------------
+Because the budgets count from the mean arrival at the block's registers,
+the chip must clock the registers that launch into the block, and those
+that capture from it, in step with the block's registers, taking the
+insertion delay from the timing models' clock tree arcs. A chip register
+clocked at the block's clock pin instead would miss hold at the block's
+inputs by as much as 148 ps at SS on the ports that run 008 samples.
 
-The macro uses M1 to M7. Its supply pins are its M7 straps, and M8 and M9
-are free for the chip's power. A third of the M7 tracks are left open in
-vertical bands for the chip's packet buses: the macro has no wire and the
-LEF no obstruction there.
+Resets and first access
+-----------------------
 
-The static IR drop inside the macro is held to 2% of the supply per rail at
-the sustained workload's power, with 2.5 mW for each tap memory and 1.0 mW
-for each sample memory. This budget is the macro's share. The drop in the
-chip's M8 and M9 grid and bumps adds to it, so the chip must hold its own
-share to whatever remains of its total allowance.
+Both resets may be asserted asynchronously and are released inside the
+block through synchronizers with two further plain stages, so the chip
+needs no reset synchronizer of its own for them. A reset of one domain
+alone is allowed at any time, with the outcomes given in the specification,
+section Resets.
 
-Memory models
--------------
+- After ``rst_n`` is released, the release passes the four synchronizer
+  stages, and init then runs for 32 cycles of ``clk``, whatever ``smp_en``
+  does. ``READY`` rises 33 cycles after the synchronized reset ends
+  (specification, section Init). The AXI port accepts its first transfer
+  once init has ended, and the first registered ``smp_valid`` after that
+  starts the datapath.
+- After ``aresetn`` alone is released, the AXI port opens a fixed number of
+  cycles later. The register file keeps its settings, the equalizer runs
+  on, and a pending readback completes.
+- While either domain is in reset or the core initializes, no AXI transfer
+  is accepted. An access accepted before a core reset ends with ``SLVERR``
+  (a read returns zero data).
+
+Test
+----
+
+The block has eight scan chains of the kit's scan flip-flop, with
+``scan_en`` as their shift enable. Every flip-flop is on a chain except the
+first two stages of each reset synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flip-flops
+     - output
+   * - 0, 1, 2, 4, 5
+     - ``clk``
+     - 1,529
+     - inverted
+   * - 3, 6
+     - ``clk``
+     - 1,530
+     - true
+   * - 7
+     - ``aclk``
+     - 66
+     - true
+
+The chains shift at up to 250 MHz (4 ns, mode ``shift``) with both clocks
+running and their rising edges aligned. ``scan_en`` at 1 opens every clock
+gate. Each ``scan_out`` is the last flip-flop ANDed with ``scan_en``, so it
+is 0 in functional mode. The chain order, with the inversion at each
+flip-flop, is written by the flow to ``build/backend/scan_chains.tsv``.
+The memories have no scan collar and no built-in self-test.
+
+Estimates
+---------
 
 The memories are the kit's abstract macros, with typical-only Liberty and no
-layout. Timing through them is derated by 10% at every corner, and every
-figure that rests on them is an estimate.
+layout. Their timing is derated by 10% at every corner, and every figure
+that rests on them is an estimate: timing through them, their clock
+arrival against the registers, the power above, and the IR drop. The chip
+must repeat its sign-off with the real memories' views.

@@ -75,8 +75,9 @@ Ports
    * - ``scan_out[7:0]``
      - out
      -
-     - scan chain outputs; each follows the last flip-flop of its chain, and
-       the RTL ties them to 0 until the chains are stitched
+     - scan chain outputs; each is the last flip-flop of its chain ANDed
+       with ``scan_en``, so it is 0 in functional mode (the RTL ties them to
+       0, and the flow stitches the chains)
 
 The AXI ports are ``s_axi_awaddr[7:0]``, ``s_axi_awvalid``, ``s_axi_awready``,
 ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``,

@@ -65,9 +65,36 @@ one.
      - 12,614
      - 91,287
 
+   * - 006
+     - dc7629f
+     - 10
+     - routed, slack and electrical checks
+     - +9.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 12,259
+     - 85,978
+   * - 007
+     - dc7629f
+     - 10
+     - ``make signoff`` from a clean checkout
+     - +9.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 12,280
+     - 85,978
+
 Overflow is the global router's count of gcell edges over their full
 capacity after repair, and DRC is the router's and the sign-off deck's
-count. Run 005 holds the project's own checks on the layout of run 004.
+count. Run 005 holds the project's own checks on the layout of run 004,
+run 006 the hold repair that led to the layout of run 007, run 007 the
+whole sign-off and every own check from one clean-checkout ``make
+signoff``, and run 008 the hand-off views. Cell area in run 006 is the
+flow's count, without taps; the other rows give sign-off's.
 
 RTL freeze
 ----------
