@@ -27,6 +27,10 @@ model's vectors.
   which ``STATUS`` must read ``TAP_PENDING``. One stretch of 64 to 160
   cycles toggles the enable in every cycle.
 
+In run 007 both gap runs passed on the RTL (sign-off ``bench``) and on the
+synthesized and the final netlist (sign-off ``gatesim``), every symbol
+bit-exact.
+
 A gap is a maximal run of cycles with ``smp_en`` low while traffic runs,
 counted when it ends, so the bench's own pauses count too.
 

@@ -72,9 +72,9 @@ Both goals passed: ``bench_cycles_per_symbol`` 16 and ``die_area_um2``
      - 0 router and 0 deck violations; the deck ran on 44 of the die's 216
        windows
 
-The surviving mutants are those of run 004 (``meq_pll.sv`` line 86 and the
-lane's phase compare at line 162), judged equivalent by reading in run 005
-and not proved by the tool.
+The surviving mutants sit on the lines of run 004 (``meq_pll.sv`` line 86,
+``meq_lane.sv`` lines 133, 159 and 162), judged equivalent by reading in
+run 005 and not proved by the tool.
 
 Own checks
 ----------

@@ -87,13 +87,24 @@ one.
      - 0
      - 12,280
      - 85,978
+   * - 009
+     - ea368a0
+     - 10
+     - release 1.0: ``make signoff`` and ``--release`` from a clean checkout
+     - +9.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 12,280
+     - 85,978
 
 Overflow is the global router's count of gcell edges over their full
 capacity after repair, and DRC is the router's and the sign-off deck's
 count. Run 005 holds the project's own checks on the layout of run 004,
 run 006 the hold repair that led to the layout of run 007, run 007 the
 whole sign-off and every own check from one clean-checkout ``make
-signoff``, and run 008 the hand-off views. Cell area in run 006 is the
+signoff``, run 008 the hand-off views, and run 009 the release of 1.0. Cell area in run 006 is the
 flow's count, without taps; the other rows give sign-off's.
 
 RTL freeze
