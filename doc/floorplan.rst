@@ -33,6 +33,8 @@ register file (teal strip, south). Cells that synthesis named take the unit
 of most of their neighbours; the few left are grey. The hatched stripes are
 the reserved M7 bands.
 
+The bands below have the widths that the floorplan script gave in run 007.
+
 .. list-table::
    :header-rows: 1
 
@@ -126,9 +128,9 @@ Power grid
 The macro's supply pins are its M7 straps. M6 connects to M7 with a cut
 pitch that keeps the V6 vias 45 nm apart. The grid was sized for 2% static
 drop per rail at the workload's power, with 2.5 mW for each tap memory and
-1.0 mW for each sample memory. A scratch estimate at the typical corner,
-with an activity of 0.2, gave 1.43% on VDD and 1.72% on VSS. The figure from
-the sign-off run is in the README.
+1.0 mW for each sample memory. Sign-off reads 1.26% on VDD and 1.37% on
+VSS at the typical corner with the workload's activity, worst at the sample
+memory of stream 0 (run 007).
 
 Clocks
 ------
