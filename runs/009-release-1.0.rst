@@ -49,3 +49,7 @@ flow is repeatable from committed files, and the README table holds for
 the release. The machine had 15 cores, and nothing else ran beside the two
 commands except a short early sign-off on another build during the first
 minutes.
+
+The test command of the README, run by ``.ci/run`` on a clean clone of
+commit e0d0c1e (the release record) with an empty environment, passed in
+858 s.
