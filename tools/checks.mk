@@ -4,7 +4,7 @@ CHECK_DIR ?= build/checks
 BACKEND_DIR ?= build/backend
 FINAL_DIR ?= build/final
 
-DESIGN_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+DESIGN_FILES := $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["files"])')
 
 # kit views, slow corner
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -13,7 +13,7 @@ CELL_LIBS := $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
 MACRO_LIBS := $(KIT_LIB_DIR)/fakeram_32x46.lib $(KIT_LIB_DIR)/fakeregfile_32x46.lib
 
 CHECK_LAYOUT := laypnr -exit -no_splash -threads 4
-CHECK_SIM := poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps
+CHECK_SIM := poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -D MEQ_DUT=$(TOP)
 
 # inputs, each of which can be pointed elsewhere
 SYNTH_NETLIST ?= $(NETLIST)
@@ -63,11 +63,12 @@ equiv_netlist_layout := $(LAYOUT_NETLIST)
 
 equiv: equiv-synth equiv-layout
 
-# the reference is written on every run, since it also depends on TAPS
+# the reference is written on every run, since it also depends on TAPS; a derivative's wrapper
+# (TAPS = -) sets it itself
 equiv-ref:
 	@mkdir -p $(EQUIV_DIR)
-	@echo "reference of the RTL at TAPS=$(TAPS): $(EQUIV_DIR)/ref.v"
-	@gatesyn ref --top $(TOP) -G TAPS=$(TAPS) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
+	@echo "reference of the RTL of $(TOP) at TAPS=$(TAPS): $(EQUIV_DIR)/ref.v"
+	@gatesyn ref --top $(TOP) $(if $(filter -,$(TAPS)),,-G TAPS=$(TAPS)) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
 	    --remove-port scan_out --threads 4 -o $(EQUIV_DIR)/ref.v --findings $(EQUIV_DIR)/ref.findings \
 	    $(DESIGN_FILES) > $(EQUIV_DIR)/ref.log 2>&1
 
@@ -81,6 +82,7 @@ equiv-synth equiv-layout: equiv-%: equiv-ref tools/equiv_job.yaml scripts/remove
 	@cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/$*/in/stages
 	@python3 scripts/remove_ports.py $(equiv_netlist_$*) $(EQUIV_DIR)/$*/in/netlist.v --top $(TOP) --port scan_out
 	@{ cat tools/equiv_job.yaml; \
+	   printf "verilog_design1_top: '%s'\nverilog_design2_top: '%s'\n" $(TOP) $(TOP); \
 	   printf "liberty_files: [%s]\n" "$$(printf "'%s', " $(CELL_LIBS) $(MACRO_LIBS) | sed 's/, $$//')"; \
 	 } > $(EQUIV_DIR)/$*/job.yaml
 	@cd "$$(realpath $(EQUIV_DIR)/$*)" && start=$$(date +%s); \

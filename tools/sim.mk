@@ -1,8 +1,7 @@
-BENCH_DIR ?= build/bench
 BENCH_TOP := amberjack_meq_tb
 BENCH_PERIOD ?= 0.6667
 
-RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["files"])')
 SIM_MODELS := macros/fakeram_32x46.sv macros/fakeregfile_32x46.sv sim/cells/ICGx2_ASAP7_75t_L.sv
 BENCH_FILES := $(SIM_MODELS) $(RTL_FILES) tb/amberjack_meq_tb.sv
 
@@ -28,7 +27,7 @@ bench: $(BENCH_DIR)/files.f
 
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/files.f
 	@start=$$(date +%s%N); \
-	poppy sim -f $< --top $(BENCH_TOP) --threads 4 --build-threads 4 --cache $(BENCH_DIR)/cache \
+	poppy sim -f $< --top $(BENCH_TOP) -D MEQ_DUT=$(TOP) --threads 4 --build-threads 4 --cache $(BENCH_DIR)/cache \
 	  $(call bench_args,$*) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$*.log 2>&1; \
 	status=$$?; \
 	time_ms=$$((($$(date +%s%N) - start) / 1000000)); \

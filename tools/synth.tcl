@@ -36,7 +36,10 @@ set_design_rules -same_polarity
 # a single module without the TAPS parameter is built with the word - in its place
 set parameters {}
 if {$taps ne "-"} { lappend parameters -parameter TAPS=$taps }
-read_rtl -top $top {*}$parameters [lsort [glob rtl/*.sv]]
+# a derivative's wrapper comes from outside rtl/ (SYNTH_EXTRA_RTL)
+set rtl_files [lsort [glob rtl/*.sv]]
+if {[info exists ::env(SYNTH_EXTRA_RTL)]} { lappend rtl_files {*}$::env(SYNTH_EXTRA_RTL) }
+read_rtl -top $top {*}$parameters $rtl_files
 link_design
 
 # instantiated clock gates stay, also those whose enable is constant
