@@ -7,17 +7,43 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
 include tools/tools.mk
--include tools/sim.mk
 
+# the level that a call builds: amberjack_meq (release 1.0, TAPS = 10, 14 memories) or its
+# derivative amberjack_meq_t12 (TAPS = 12, 16 memories), a wrapper with its own settings and build folder
+LEVELS := amberjack_meq amberjack_meq_t12
+LEVEL ?= amberjack_meq
+ifeq ($(LEVEL),amberjack_meq)
 TAPS ?= 10
-FLOW_DIR ?= build/flow
+LEVEL_DIR := build
+DESIGN_JSON := design.json
+LEVEL_SETTINGS :=
+SYNTH_EXTRA_RTL :=
+else ifeq ($(LEVEL),amberjack_meq_t12)
+# the wrapper sets TAPS itself
+TAPS := -
+LEVEL_DIR := build/amberjack_meq_t12
+DESIGN_JSON := designs/amberjack_meq_t12.json
+LEVEL_SETTINGS := flow/amberjack_meq_t12.tcl
+SYNTH_EXTRA_RTL := rtl/derivatives/amberjack_meq_t12.sv
+else
+$(error LEVEL is one of $(LEVELS), not $(LEVEL))
+endif
+export LEVEL_SETTINGS SYNTH_EXTRA_RTL
+
+# set here and not taken from the environment, since a call for one level exports them to the other's
+FLOW_DIR := $(LEVEL_DIR)/flow
+BACKEND_DIR := $(LEVEL_DIR)/backend
+FINAL_DIR := $(LEVEL_DIR)/final
+CHECK_DIR := $(LEVEL_DIR)/checks
+BENCH_DIR := $(LEVEL_DIR)/bench
 export FLOW_DIR
 
-TOP := amberjack_meq
-RTL := $(sort $(wildcard rtl/*.sv))
+TOP := $(LEVEL)
+RTL := $(sort $(wildcard rtl/*.sv)) $(SYNTH_EXTRA_RTL)
+-include tools/sim.mk
 NETLIST := $(FLOW_DIR)/synth/$(TOP).v
 
-.PHONY: synth floorplan pdn scan place picture check-floorplan early FORCE
+.PHONY: synth floorplan pdn scan place picture check-floorplan early placement-slacks compare-placements FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -28,10 +54,10 @@ picture: $(FLOW_DIR)/5_place.png
 
 # stage inputs; a stage reruns when their content changes, not their dates
 synth_inputs := $(RTL) constraints/func.sdc tools/synth.tcl
-floorplan_inputs := $(NETLIST) constraints/func.sdc flow/settings.tcl flow/floorplan.tcl
-pdn_inputs := $(FLOW_DIR)/2_floorplan.odb flow/settings.tcl flow/pdn.tcl
-scan_inputs := $(FLOW_DIR)/3_pdn.odb flow/settings.tcl flow/scan_swap.tcl
-place_inputs := $(FLOW_DIR)/4_scan.odb constraints/func.sdc flow/settings.tcl flow/place.tcl
+floorplan_inputs := $(NETLIST) constraints/func.sdc flow/settings.tcl $(LEVEL_SETTINGS) flow/floorplan.tcl
+pdn_inputs := $(FLOW_DIR)/2_floorplan.odb flow/settings.tcl $(LEVEL_SETTINGS) flow/pdn.tcl
+scan_inputs := $(FLOW_DIR)/3_pdn.odb flow/settings.tcl $(LEVEL_SETTINGS) flow/scan_swap.tcl
+place_inputs := $(FLOW_DIR)/4_scan.odb constraints/func.sdc flow/settings.tcl $(LEVEL_SETTINGS) flow/place.tcl
 
 $(FLOW_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)/logs
@@ -46,7 +72,7 @@ $(FLOW_DIR)/scan.sum: $(scan_inputs)
 $(FLOW_DIR)/place.sum: $(place_inputs)
 
 $(NETLIST): $(FLOW_DIR)/synth.sum
-	$(SYNTHESIS) $(FLOW_DIR)/synth $(TAPS) 2>&1 | tee $(FLOW_DIR)/logs/1_synth.log
+	$(SYNTHESIS) $(FLOW_DIR)/synth $(TAPS) $(TOP) 2>&1 | tee $(FLOW_DIR)/logs/1_synth.log
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sum
 	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_floorplan.log
@@ -71,14 +97,31 @@ check-floorplan:
 	@test -f $(CHECK_DEF) || { echo "no layout $(CHECK_DEF)"; exit 1; }
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --netlist $(NETLIST) --chains $(CHECK_CHAINS)
 
+# setup slack of every functional endpoint of the placement, and a comparison endpoint by endpoint
+# with the placement of amberjack_meq
+PLACE_SLACKS := $(FLOW_DIR)/reports/5_place_slacks.rpt
+placement-slacks:
+	@test -f $(FLOW_DIR)/5_place.odb || { echo "no placement $(FLOW_DIR)/5_place.odb"; exit 1; }
+	REPORT_ODB=$(FLOW_DIR)/5_place.odb REPORT_OUT=$(PLACE_SLACKS) $(LAYOUT) scripts/placement_slacks.tcl \
+	    > $(FLOW_DIR)/logs/5_place_slacks.log 2>&1
+	@tail -n 1 $(FLOW_DIR)/logs/5_place_slacks.log
+
+compare-placements:
+	$(MAKE) --no-print-directory LEVEL=amberjack_meq placement-slacks
+	$(MAKE) --no-print-directory placement-slacks
+	python3 scripts/compare_placements.py build/flow/reports/5_place_slacks.rpt $(PLACE_SLACKS) \
+	    --prefix "" "$$(python3 -c 'import sys; sys.path.insert(0, "scripts"); from check_floorplan import read_settings; print(read_settings("flow/settings.tcl").get("hier_prefix", ""))')" \
+	    --names amberjack_meq $(LEVEL)
+
 early: $(FLOW_DIR)/5_place.def
-	signoff run signoff/$(TOP).toml --early $< --out build/signoff-early
+	signoff run signoff/$(TOP).toml --early $< --out $(LEVEL_DIR)/signoff-early
 
 
 include tools/backend.mk
 include tools/checks.mk
 
-.PHONY: macro-views vectors route-check ci ci-function signoff final-floorplan layout-picture
+.PHONY: macro-views vectors route-check ci ci-function ci-level side-by-side level-dir signoff signoff-level layout \
+    final-floorplan layout-picture
 
 # memory views without internal power, read by sign-off
 MACRO_VIEWS := build/views/fakeram_32x46.lib build/views/fakeregfile_32x46.lib
@@ -95,12 +138,13 @@ vectors:
 route-check: $(BACKEND_DIR)/final.odb
 	$(LAYOUT) scripts/check_route.tcl 2>&1 | tee $(BACKEND_DIR)/logs/route_check.log
 
-# the test command: the RTL and its testbench, the flow at full size to the routed layout,
-# equivalence, the early sign-off on the placement and the floorplan check
+# the test command, for both levels side by side, each in its own log: the RTL and its testbench,
+# the flow at full size to the routed layout, the route check, equivalence, the early sign-off on the
+# placement and the floorplan check
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(LEVEL_DIR)/signoff-ci
 
-ci: macro-views
+ci-level:
 	$(MAKE) ci-function
 	$(MAKE) finish
 	$(MAKE) route-check
@@ -108,27 +152,78 @@ ci: macro-views
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
+# runs a target for each level side by side, each into its log, then prints each log's end and
+# the exit status; LEVEL_TARGET names the target and LEVEL_LOG the log's name in each level's folder
+LEVEL_TARGET ?= ci-level
+LEVEL_LOG ?= ci.log
+SIDE_LEVELS ?= $(LEVELS)
+side-by-side:
+	@mkdir -p build
+	@for level in $(SIDE_LEVELS); do \
+	    dir=$$($(MAKE) --no-print-directory -s LEVEL=$$level level-dir); mkdir -p $$dir; \
+	    { begin=$$(date +%s); $(MAKE) --no-print-directory LEVEL=$$level $(LEVEL_TARGET) > $$dir/$(LEVEL_LOG) 2>&1; \
+	      echo "$$? $$(($$(date +%s) - begin))" > $$dir/$(LEVEL_LOG).status; } & \
+	done; wait; \
+	status=0; \
+	for level in $(SIDE_LEVELS); do \
+	    dir=$$($(MAKE) --no-print-directory -s LEVEL=$$level level-dir); \
+	    read result seconds < $$dir/$(LEVEL_LOG).status; \
+	    echo "== $$level: $(LEVEL_TARGET) exit $$result after $$seconds s ($$dir/$(LEVEL_LOG))"; \
+	    tail -n 40 $$dir/$(LEVEL_LOG); \
+	    test $$result -eq 0 || status=1; \
+	done; \
+	exit $$status
+
+level-dir:
+	@echo $(LEVEL_DIR)
+
+ci: macro-views
+	$(MAKE) side-by-side LEVEL_TARGET=ci-level LEVEL_LOG=ci.log
+
 # from a clean checkout to GDS and the hand-off views, then the sign-off command and the
 # project's own checks, each in turn whatever the others gave; the summary lists each step with
 # its exit status and wall time; RECORD=1 writes the run's figures to runs/signoff.csv
+# make signoff builds the layouts of SIGNOFF_LEVELS (both levels unless set) side by side, then runs
+# each level's sign-off and own checks one level after the other
+SIGNOFF_LEVELS ?= $(LEVELS)
 SIGNOFF_OUT := build/signoff/$(TOP)
-SIGNOFF_SUMMARY := build/signoff-summary.txt
+SIGNOFF_SUMMARY := $(LEVEL_DIR)/signoff-summary.txt
+SIGNOFF_LOG := $(LEVEL_DIR)/signoff-run.log
 SIGNOFF_ARGS := $(if $(filter 1,$(RECORD)),--record)
 OWN_CHECKS := equiv scan-sim xcheck vt-share route-check clock-report enable-report final-floorplan views-check \
     hold-report path-report
 signoff:
 	@mkdir -p build
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory macro-views || status=1; \
+	$(MAKE) --no-print-directory side-by-side SIDE_LEVELS="$(SIGNOFF_LEVELS)" LEVEL_TARGET=layout LEVEL_LOG=layout.log \
+	    || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; \
+	done; \
+	echo "== make signoff: exit $$status after $$(($$(date +%s) - start)) s"; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    dir=$$($(MAKE) --no-print-directory -s LEVEL=$$level level-dir); \
+	    echo "$$level: $$(grep -h '^SIGNOFF' $$dir/signoff-run.log | tail -n 1)"; \
+	done; \
+	exit $$status
+
+layout: macro-views
+	$(MAKE) finish views
+
+signoff-level:
+	@mkdir -p $(LEVEL_DIR)
 	@start=$$(date +%s); : > $(SIGNOFF_SUMMARY); status=0; \
 	step() { name=$$1; shift; begin=$$(date +%s); "$$@"; result=$$?; \
 	    printf '%-16s exit %d after %d s\n' $$name $$result $$(($$(date +%s) - begin)) >> $(SIGNOFF_SUMMARY); \
 	    return $$result; }; \
-	step layout $(MAKE) macro-views finish views || status=1; \
-	run_signoff() { signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff-run.log; }; \
+	step layout $(MAKE) layout || status=1; \
+	run_signoff() { signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG); }; \
 	step signoff run_signoff || status=1; \
 	for check in $(OWN_CHECKS); do step $$check $(MAKE) $$check || status=1; done; \
 	printf '%-16s exit %d after %d s\n' "make signoff" $$status $$(($$(date +%s) - start)) >> $(SIGNOFF_SUMMARY); \
-	echo "== make signoff summary ($(SIGNOFF_SUMMARY))"; cat $(SIGNOFF_SUMMARY); \
-	grep -h '^SIGNOFF' build/signoff-run.log | tail -n 1; \
+	echo "== $(LEVEL): make signoff summary ($(SIGNOFF_SUMMARY))"; cat $(SIGNOFF_SUMMARY); \
+	grep -h '^SIGNOFF' $(SIGNOFF_LOG) | tail -n 1; \
 	exit $$status
 
 # the floorplan and scan check on the finished layout with the chains as stitched after the tree
@@ -141,8 +236,11 @@ final-floorplan:
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PICTURE_LEFS := $(addprefix --lef ,$(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef)
+# the pictures of amberjack_meq are doc/layout.png and doc/placement.png, the derivative's carry its suffix
+PICTURE_SUFFIX := $(if $(filter amberjack_meq,$(LEVEL)),,$(patsubst amberjack_meq%,%,$(LEVEL)))
+PICTURE_ARGS := --width 600 $(PICTURE_LEFS)
 layout-picture: scripts/draw_floorplan.py
 	@test -f $(FINAL_DEF) || { echo "no finished layout $(FINAL_DEF)"; exit 1; }
 	@test -f $(FLOW_DIR)/5_place.def || { echo "no placement $(FLOW_DIR)/5_place.def"; exit 1; }
-	$(KLAYOUT_PYTHON) scripts/draw_floorplan.py $(FINAL_DEF) doc/layout.png --width 600 $(PICTURE_LEFS)
-	$(KLAYOUT_PYTHON) scripts/draw_floorplan.py $(FLOW_DIR)/5_place.def doc/placement.png --width 600 $(PICTURE_LEFS)
+	$(KLAYOUT_PYTHON) scripts/draw_floorplan.py $(FINAL_DEF) doc/layout$(PICTURE_SUFFIX).png $(PICTURE_ARGS)
+	$(KLAYOUT_PYTHON) scripts/draw_floorplan.py $(FLOW_DIR)/5_place.def doc/placement$(PICTURE_SUFFIX).png $(PICTURE_ARGS)

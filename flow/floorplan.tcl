@@ -18,6 +18,7 @@ proc plain_name {inst} { string map {\\ ""} [$inst getName] }
 proc snap {value step} { expr {round($value / $step) * $step} }
 
 proc unit_of {name} {
+    set name [block_name $name]
     if {[regexp {^g_lane\[(\d+)\]\.} $name -> lane]} { return lane$lane }
     if {[regexp {^g_pll\[(\d+)\]\.} $name -> stream]} { return pll$stream }
     if {[regexp {^u_input\.} $name]} { return input }

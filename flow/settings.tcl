@@ -1,4 +1,12 @@
 set design amberjack_meq
+# instance names of the block's units start with this (a derivative's wrapper adds its instance)
+set hier_prefix ""
+# an instance name inside the block, without the prefix of a derivative's wrapper
+proc block_name {name} {
+    set length [string length $::hier_prefix]
+    if {$length && [string equal -length $length $::hier_prefix $name]} { return [string range $name $length end] }
+    return $name
+}
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
@@ -74,3 +82,8 @@ set slvt_share_max 0.32
 set slvt_share_target 0.29
 set slvt_recovery_margin 15
 set threads 8
+
+# a derivative level reads its own settings last (LEVEL_SETTINGS), over those above
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+}

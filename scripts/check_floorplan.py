@@ -257,7 +257,8 @@ def main():
     result.check(not intruders, "no cell inside a macro keep-out", ", ".join(intruders[:5]))
 
     # macro orientation: pins face the logic they serve
-    def centroid(prefix):
+    def centroid(unit):
+        prefix = settings.get("hier_prefix", "") + unit
         points = [c["place"][:2] for n, c in design["components"].items()
                   if n.startswith(prefix) and n not in macros and c["place"] is not None]
         if not points:

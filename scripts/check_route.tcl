@@ -51,17 +51,17 @@ foreach line [split $setup_text \n] {
     if {[string match */SI $item] || $item in $unread} continue
     lappend setup_faults $item
 }
-verdict [expr {[llength $setup_faults] == 0}] amberjack_meq:constrained \
+verdict [expr {[llength $setup_faults] == 0}] $design:constrained \
     "check_setup: [llength $setup_faults] faults [lrange $setup_faults 0 4] ([llength $unread] unread inputs set aside)"
 
 # placement, macros included
 set placement_ok [expr {![catch { check_placement -verbose } message]}]
-verdict $placement_ok amberjack_meq:placement "check_placement[expr {$placement_ok ? {} : ": $message"}]"
+verdict $placement_ok $design:placement "check_placement[expr {$placement_ok ? {} : ": $message"}]"
 
 # supplies
 foreach net {VDD VSS} {
     set grid_ok [expr {![catch { check_power_grid -net $net } message]}]
-    verdict $grid_ok amberjack_meq:grid "$net reaches every supply pin[expr {$grid_ok ? {} : ": $message"}]"
+    verdict $grid_ok $design:grid "$net reaches every supply pin[expr {$grid_ok ? {} : ": $message"}]"
 }
 
 # every signal net with two or more pins has wires
@@ -71,17 +71,17 @@ foreach net [[ord::get_db_block] getNets] {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
 }
-verdict [expr {[llength $unrouted] == 0}] amberjack_meq:routing:opens \
+verdict [expr {[llength $unrouted] == 0}] $design:routing:opens \
     "unrouted signal nets: [llength $unrouted] [lrange $unrouted 0 4]"
 
 # router violations
 if {![file exists $drc_report]} {
-    verdict 0 amberjack_meq:routing "router report $drc_report is missing"
+    verdict 0 $design:routing "router report $drc_report is missing"
 } else {
     set handle [open $drc_report]
     set violations [regexp -all -line {^\s*violation type} [read $handle]]
     close $handle
-    verdict [expr {$violations == 0}] amberjack_meq:routing "router violations: $violations"
+    verdict [expr {$violations == 0}] $design:routing "router violations: $violations"
 }
 
 # slack in both modes at both corners
@@ -91,8 +91,8 @@ foreach scene [get_scenes] {
     set corner [string toupper [scene_corner $name]]
     set setup [sta::worst_slack -max -scene $name]
     set hold [sta::worst_slack -min -scene $name]
-    verdict [expr {$setup >= 0}] amberjack_meq:slack:setup/$mode/$corner [format "setup slack %s: %.1f ps" $name $setup]
-    verdict [expr {$hold >= 0}] amberjack_meq:slack:hold/$mode/$corner [format "hold slack %s: %.1f ps" $name $hold]
+    verdict [expr {$setup >= 0}] $design:slack:setup/$mode/$corner [format "setup slack %s: %.1f ps" $name $setup]
+    verdict [expr {$hold >= 0}] $design:slack:hold/$mode/$corner [format "hold slack %s: %.1f ps" $name $hold]
 }
 
 if {$failures} {

@@ -16,17 +16,30 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-UNITS = [
-    # name, instance name pattern, fill colour
-    ("input", r"u_input\.", 0x2E86DE),
-    # lane k stands in row k / 2 and column k % 2 of the array: a checkerboard of two shades
-    ("lanes 0, 3, 4, 7, 8", r"g_lane\[[03478]\]\.", 0xE67E22),
-    ("lanes 1, 2, 5, 6, 9", r"g_lane\[[12569]\]\.", 0xF8C471),
-    ("sum tree", r"u_sum\.", 0x27AE60),
-    ("phase trackers", r"g_pll\[\d+\]\.", 0x8E44AD),
-    ("output", r"u_output\.", 0xC0392B),
-    ("AXI and registers", r"(u_regs|u_axi_sync)\.", 0x17A589),
-]
+from check_floorplan import read_settings
+
+def unit_list(lanes, prefix):
+    """Units as (name, instance name pattern, fill colour); lane k stands in row k / 2 and column
+    k % 2 of the array, drawn as a checkerboard of two shades."""
+    shades = [[], []]
+    for lane in range(lanes):
+        shades[(lane // 2 + lane % 2) % 2].append(lane)
+    lead = re.escape(prefix)
+
+    def lane_pattern(group):
+        return lead + r"g_lane\[(" + "|".join(str(lane) for lane in group) + r")\]\."
+
+    return [
+        ("input", lead + r"u_input\.", 0x2E86DE),
+        ("lanes " + ", ".join(map(str, shades[0])), lane_pattern(shades[0]), 0xE67E22),
+        ("lanes " + ", ".join(map(str, shades[1])), lane_pattern(shades[1]), 0xF8C471),
+        ("sum tree", lead + r"u_sum\.", 0x27AE60),
+        ("phase trackers", lead + r"g_pll\[\d+\]\.", 0x8E44AD),
+        ("output", lead + r"u_output\.", 0xC0392B),
+        ("AXI and registers", lead + r"(u_regs|u_axi_sync)\.", 0x17A589),
+    ]
+
+
 OTHER = 0x9A9A9A
 SKIP = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
@@ -92,11 +105,16 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--width", type=int, default=700)
     parser.add_argument("--title", default="")
+    parser.add_argument("--settings", default="flow/settings.tcl",
+                        help="flow settings, for the instance name prefix of a derivative's wrapper")
     args = parser.parse_args()
 
     sizes, classes = read_lef_sizes(args.lef)
     die, comps, bands, pins, nets = read_def(args.def_file)
-    patterns = [(name, re.compile(pattern)) for name, pattern, _ in UNITS]
+    prefix = read_settings(args.settings).get("hier_prefix", "")
+    lanes = sum(1 for name, *_ in comps if re.search(r"g_lane\[\d+\]\.u_lane\.u_taps\.u_ram$", name))
+    units = unit_list(lanes, prefix)
+    patterns = [(name, re.compile(pattern)) for name, pattern, _ in units]
     unit_of = {}
     for name, *_ in comps:
         unit = next((index for index, (_, pattern) in enumerate(patterns) if pattern.match(name)), None)
@@ -135,7 +153,7 @@ def main():
         return db.DBox(x0, y0, x1, y1)
 
     top.shapes(layer(0)).insert(box(*die))
-    counted = {name: 0 for name, _, _ in UNITS}
+    counted = {name: 0 for name, _, _ in units}
     counted["other"] = 0
     missing = set()
     for name, master, x, y, orient in comps:
@@ -152,7 +170,7 @@ def main():
             continue
         unit = unit_of.get(name)
         target = layer(10 + unit) if unit is not None else layer(9)
-        counted[UNITS[unit][0] if unit is not None else "other"] += 1
+        counted[units[unit][0] if unit is not None else "other"] += 1
         top.shapes(target).insert(box(x, y, x + width, y + height))
     if missing:
         sys.exit(f"masters without a LEF size: {', '.join(sorted(missing)[:5])}")
@@ -178,7 +196,7 @@ def main():
         view.insert_layer(view.end_layers(), node)
 
     style(9, OTHER, 0)
-    for offset, (_, _, colour) in enumerate(UNITS):
+    for offset, (_, _, colour) in enumerate(units):
         style(10 + offset, colour, 0)
     style(2, 0x1F3A93, 5, frame=0x1F3A93, transparent=True)
     style(1, 0x2C3E50, 0, frame=0x000000, width=2)

@@ -11,6 +11,7 @@ read_constraints
 puts "parasitics from [load_parasitics]"
 
 proc unit_of {name} {
+    set name [block_name $name]
     if {[regexp {^g_lane\[(\d+)\]\.} $name -> lane]} { return lane$lane }
     if {[regexp {^g_pll\[(\d+)\]\.} $name -> stream]} { return tracker$stream }
     if {[regexp {^u_input\.} $name]} { return input }

@@ -73,7 +73,11 @@ module amberjack_meq_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
-  amberjack_meq dut (.*);
+  // the design under test: amberjack_meq, or a derivative level's top named by MEQ_DUT
+`ifndef MEQ_DUT
+  `define MEQ_DUT amberjack_meq
+`endif
+  `MEQ_DUT dut (.*);
 
   // clocks
 

@@ -43,7 +43,11 @@ module scan_shift_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
-  amberjack_meq dut (.*);
+  // the design under test: amberjack_meq, or a derivative level's top named by MEQ_DUT
+`ifndef MEQ_DUT
+  `define MEQ_DUT amberjack_meq
+`endif
+  `MEQ_DUT dut (.*);
 
   // shift mode runs both clocks at 4 ns with rising edges together
   always #2 begin
