@@ -8,3 +8,4 @@ set hier_prefix u_meq.
 # 62% and an aspect of 1.5 gave 444 rows of 3,330 sites (Floorplan, section Derivative outline)
 set core_width 179.820
 set core_height 119.880
+

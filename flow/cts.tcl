@@ -9,36 +9,7 @@ estimate_parasitics -placement
 timing_summary "placed"
 
 # port buffers
-# a buffer must stand between every switching port and its logic; the placement leaves some
-# ports wired straight to gates, and those get one here, kept from later repairs by dont_touch
-# the buffer names take the port's bit index without brackets, because parasitics written with
-# escaped brackets in instance names are not found again when the sign-off tools read them back
-proc port_buffer_name {port suffix} {
-    return [string map {\[ _ \] _} [get_name $port]]_$suffix
-}
-set port_buffer BUFx4_ASAP7_75t_L
-set port_buffers 0
-foreach port [all_inputs -no_clocks] {
-    set net [get_nets -of_objects $port]
-    if {$net eq ""} continue
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    set logic [lsearch -all -inline -not -regexp [lmap pin $loads { get_property [get_property $pin instance] ref_name }] {^(BUF|HB)}]
-    if {[llength $logic] > 0} {
-        set_dont_touch [insert_buffer -net $net -buffer_cell $port_buffer -buffer_name [port_buffer_name $port input]]
-        incr port_buffers
-    }
-}
-foreach port [all_outputs] {
-    set net [get_nets -of_objects $port]
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    if {$driver eq ""} continue
-    set cell [get_property $driver instance]
-    if {![get_property $cell is_sequential] && ![get_property $cell is_buffer]} {
-        set_dont_touch [insert_buffer -net $net -buffer_cell $port_buffer -buffer_name [port_buffer_name $port output]]
-        incr port_buffers
-    }
-}
-puts "ports given a buffer: $port_buffers"
+puts "ports given a buffer: [buffer_ports]"
 detailed_placement
 
 # scan enable tree

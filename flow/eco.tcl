@@ -49,6 +49,9 @@ foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -sl
 }
 puts "eco: [dict size $padded] input port paths under $port_margin ps of hold"
 
+# ports that meet logic again, where a repair removed the buffers that were their only loads
+puts "eco: [buffer_ports] ports given a buffer"
+
 # only new and resized cells may move in legalization
 set changed {}
 set locked {}
