@@ -93,9 +93,11 @@ views-check:
 	        > $(VIEW_CHECK_DIR)/$$side.$$corner.log 2>&1 || \
 	        { echo "port comparison, $$side at $$corner, failed: $(VIEW_CHECK_DIR)/$$side.$$corner.log"; exit 1; }; \
 	done; done
+	@status=0; \
 	python3 scripts/compare_ports.py $(VIEW_CHECK_DIR)/block.ss.log $(VIEW_CHECK_DIR)/model.ss.log \
-	    $(VIEW_CHECK_DIR)/block.ff.log $(VIEW_CHECK_DIR)/model.ff.log
-	python3 scripts/check_lef.py $(BACKEND_VIEWS)/$(TOP).lef $(FINAL_DEF)
+	    $(VIEW_CHECK_DIR)/block.ff.log $(VIEW_CHECK_DIR)/model.ff.log || status=1; \
+	python3 scripts/check_lef.py $(BACKEND_VIEWS)/$(TOP).lef $(FINAL_DEF) || status=1; \
+	exit $$status
 
 # worst setup paths at SS and hold paths at FF of each clock in each mode, one corner a session
 path-report: $(BACKEND_DIR)/final.odb
