@@ -203,3 +203,150 @@ hold cells only where they step to a later leaf. ``scan_out`` is ANDed
 with ``scan_en``, so it is 0 in functional mode. The chain order, with the
 inversion at each flip-flop, is written beside the routed layout for the
 scan shift simulation and the floorplan check.
+
+Derivative amberjack_meq_t12
+----------------------------
+
+The derivative level ``amberjack_meq_t12`` is the same frozen RTL at the
+planned ``TAPS = 12``, built by the same scripts with its own settings
+(``flow/amberjack_meq_t12.tcl``), which give the outline and the wrapper's
+instance name and leave every other setting as above.
+
+Derivative outline
+~~~~~~~~~~~~~~~~~~
+
+The outline was derived as for ``amberjack_meq``, from the derivative's own
+netlist at 62%, with a 1.5:1 aspect ratio and the long side east to west
+(run 010). The netlist holds 13,340 um2 of cells and memories (the 16
+memories 1,498 um2), so the core needs 21,516 um2. Whole rows and sites at
+1.5:1 step by two rows; 442 rows give 21,363 um2, too little, and 444 rows
+of 3,330 sites give a core of 179.82 x 119.88 um (21,557 um2) and a die of
+184.14 x 124.20 um (22,870 um2), under the goal of 22,900 um2. The
+floorplan check holds the placed and the finished layout to these figures.
+The finished layout of run 011 fills 70.7% of the core with cells, taps and
+memories.
+
+.. image:: placement_t12.png
+   :width: 600
+
+The placement of run 011, coloured as above: twelve lanes in six rows of
+two.
+
+Lane array
+~~~~~~~~~~
+
+The twelve lanes stand in six rows, each a back-to-back pair ``2p`` and
+``2p+1`` as in ``amberjack_meq``: the two tap memories of a row stand in the
+middle of the lane band, each with its pins facing its own lane's logic,
+and the twelve memories form one column. The other arrangements that fit
+the band leave memories that do not face their lanes: three columns of
+four rows put the third column's memory against a neighbour's logic or
+against the sum tree, and rows of four (run 001) leave the middle pairs'
+logic to reach around their neighbours. With six rows the sum tree east of
+the array sees every lane's result within one row pitch of its row, and the
+update broadcast from the trackers runs along each row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - cells
+     - share of its area at the floorplan
+   * - each lane
+     - 67.5 x 20.0 um
+     - 5,010 to 5,917
+     - 58 to 64%
+   * - sum tree
+     - 2.8 x 116.6 um
+     - 1,265
+     - 64%
+   * - each phase tracker
+     - 35.5 x 30.0 um
+     - 4,679 to 5,032
+     - 57 to 61%
+   * - AXI and registers
+     - 74.9 x 3.2 um
+     - 933
+     - 56%
+
+The rows are 20.0 um apart, 2.7 um less than in ``amberjack_meq``, and the
+tap memories (16.8 um tall) stand 3.2 um apart in their column, under the
+sum of two halos; the floorplan check finds no row inside a keep-out and no
+row piece under 14 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band, west to east
+     - width
+   * - input
+     - 6.6 um
+   * - lanes
+     - 134.9 um
+   * - sum tree
+     - 2.8 um
+   * - phase trackers and output
+     - 35.5 um
+
+Pins are on the same edges and layers as for ``amberjack_meq``, each
+stream in its own quarter of the 119.88 um core height.
+
+M7 bands and power grid
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 184.14 um wide, so it has 2,877 M7 tracks. Every 287th track
+starts a period of which the middle 96 tracks are blocked for routing: 960
+tracks (33.4%) in ten vertical bands 6.112 um wide, repeating every
+18.368 um. The integration notes give their coordinates.
+
+The power grid has the same layers, widths and pitches as that of
+``amberjack_meq``, with two pairs of M7 straps in each gap between bands.
+It was held to 2% static drop per rail with the statement of work's memory
+power, 12 x 2.5 mW for the tap memories and 4 x 1.0 mW for the sample
+memories (34 mW). Sign-off read 0.92% on VDD and 0.88% on VSS at the typical corner with
+the workload's activity (run 011).
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+The trees are built as for ``amberjack_meq``. Seven of the 16 memories'
+clock gates moved one stage up their branch (four tap memories and three
+sample memories).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - mean insertion
+     - skew
+   * - ``clk``
+     - SS
+     - 12,155
+     - 237.5 ps
+     - 25.7 ps
+   * - ``aclk``
+     - SS
+     - 68
+     - 246.8 ps
+     - 0.7 ps
+   * - ``clk``
+     - FF
+     - 12,155
+     - 143.9 ps
+     - 21.1 ps
+   * - ``aclk``
+     - FF
+     - 68
+     - 145.5 ps
+     - 1.1 ps
+
+These figures are from ``make clock-report`` on the layout of run 011. The
+memory clocks arrive from 57.0 ps before to 3.2 ps after the registers'
+mean at SS, the earliest those of the moved gates. The symbol enable
+reaches 287 clock gate enables, 135 register inputs and one port.
+
+The eight scan chains are seven of 1,736 or 1,737 flip-flops on ``clk``
+and one of 66 on ``aclk``.

@@ -7,6 +7,14 @@ timed and tested alone. The figures below are from the layout of record,
 built by ``make signoff`` at the commit that the README names (run 007 in
 ``runs/``), unless a row names another run.
 
+The scripts that both levels share were changed for the derivative
+``amberjack_meq_t12`` (section Derivative amberjack_meq_t12 below): the
+level settings, the instance name prefix and a second port buffer pass in
+the ECO. Rebuilt with them, ``amberjack_meq`` gives the synthesized netlist,
+the placement, the finished DEF, the LEF and both Liberty views of release
+1.0 byte for byte (sha256), and a GDS with the same geometry; its views did
+not change.
+
 Hand-off views
 --------------
 
@@ -265,6 +273,124 @@ gate. Each ``scan_out`` is the last flip-flop ANDed with ``scan_en``, so it
 is 0 in functional mode. The chain order, with the inversion at each
 flip-flop, is written by the flow to ``build/backend/scan_chains.tsv``.
 The memories have no scan collar and no built-in self-test.
+
+Derivative amberjack_meq_t12
+----------------------------
+
+The derivative ``amberjack_meq_t12`` is the same block at the planned
+``TAPS = 12``, with twelve lanes, four sample memories and twelve tap
+memories, delivered as a macro of its own: its GDS, LEF, Liberty and
+netlist name the cell ``amberjack_meq_t12``, so that both blocks can stand in
+one chip library. ``make LEVEL=amberjack_meq_t12 views`` writes its views
+into ``build/amberjack_meq_t12/backend/views`` and ``make
+LEVEL=amberjack_meq_t12 finish`` its GDS and DEF into
+``build/amberjack_meq_t12/final``, with the same file names, the level's
+name in place of ``amberjack_meq``. Its ports, port budgets, clocks, resets
+and test access are those of ``amberjack_meq`` above; the figures that
+differ are below, from run 011 unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``amberjack_meq`` (release 1.0)
+     - ``amberjack_meq_t12``
+   * - die, origin at the lower left
+     - 174.42 x 117.72 um (20,533 um2)
+     - 184.14 x 124.20 um (22,870 um2)
+   * - core, inside the die on every side
+     - 2.16 um
+     - 2.16 um
+   * - memories
+     - 14 (4 sample, 10 tap)
+     - 16 (4 sample, 12 tap)
+   * - pins
+     - as in the table under Outline and placement
+     - the same edges and layers; each stream's quarter of the west and
+       east edges is a quarter of 119.88 um from the north
+   * - orientations
+     - N, FN, FS, S
+     - N, FN, FS, S
+   * - M7 tracks left free
+     - 910 of 2,725 (33.4%), ten bands 5.792 um wide every 17.408 um
+     - 960 of 2,877 (33.4%), ten bands 6.112 um wide every 18.368 um
+   * - shift of the bands in FN and S
+     - 0.436 um
+     - 0.556 um
+   * - power at the workload, TT
+     - 86.9 mW, of which 31.1 mW memories (run 007)
+     - 100.2 mW, of which 36.4 mW memories
+   * - static drop from the M7 straps
+     - 1.26% VDD, 1.37% VSS (run 007)
+     - 0.92% VDD, 0.88% VSS
+   * - ``clk`` insertion delay, mean at the registers
+     - 223.0 ps SS, 134.4 ps FF (run 007)
+     - 237.5 ps SS, 143.9 ps FF
+   * - ``clk`` skew at the registers
+     - 27.1 ps SS, 25.1 ps FF (run 007)
+     - 25.7 ps SS, 21.1 ps FF
+   * - worst setup at SS, hold at FF
+     - +9.7 ps, +6.3 ps (run 007)
+     - +13.3 ps, +6.4 ps
+   * - scan chains
+     - seven on ``clk`` of 1,529 or 1,530 flip-flops, one on ``aclk`` of 66
+     - seven on ``clk`` of 1,736 or 1,737 flip-flops, one on ``aclk`` of 66
+
+The derivative's reserved M7 bands, in um from the die's west edge in
+orientation N (in FN and S a band from ``x0`` to ``x1`` lies from
+``184.14 - x1`` to ``184.14 - x0``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - x from
+     - x to
+   * - 1
+     - 6.080
+     - 12.192
+   * - 2
+     - 24.448
+     - 30.560
+   * - 3
+     - 42.816
+     - 48.928
+   * - 4
+     - 61.184
+     - 67.296
+   * - 5
+     - 79.552
+     - 85.664
+   * - 6
+     - 97.920
+     - 104.032
+   * - 7
+     - 116.288
+     - 122.400
+   * - 8
+     - 134.656
+     - 140.768
+   * - 9
+     - 153.024
+     - 159.136
+   * - 10
+     - 171.392
+     - 177.504
+
+The derivative's timing models agree with the block within 1.0 ps on 19
+of the 20 ports that ``make views-check`` times. At ``s_axi_rready`` the SS
+model's setup check is 3.6 ps more pessimistic than the block (+515.2
+against +518.8 ps of slack), over the check's 3.0 ps bound, so the check
+fails for this level. The input reaches 30 registers, and the model's single
+check lies between the block's worst register (+518.8 ps) and the port's
+latest arrival taken against its earliest required time over all 30
+(+514.0 ps). The model errs on the safe side there, and a chip timed with it
+reads that port up to 3.6 ps short of the block.
+
+The derivative's memory power is the statement of work's 2.5 mW for each of
+the twelve tap memories and 1.0 mW for each sample memory, 34 mW in all,
+and its drop is the block's share of the 2% budget as above. Its scan chain
+order is written to ``build/amberjack_meq_t12/backend/scan_chains.tsv``.
 
 Estimates
 ---------

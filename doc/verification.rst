@@ -157,6 +157,14 @@ taken out, the run still passed with ``through_save=5`` and
 ``through_restore=3``, from random gaps, readback pauses and the pause for
 the writes of frame 381 while the save from frame 380 waits.
 
+The derivative ``amberjack_meq_t12`` runs the same testbench and the same
+twelve runs, with its top named by the define ``MEQ_DUT`` in its design
+file (the testbench overrides no parameter). The testbench reads the tap
+count from the ``ID`` register and takes the vectors of
+``tests/cases/taps12`` from the reference model. The figures above are
+those of ``amberjack_meq``; the derivative's sign-off bench, gate
+simulations, coverage and mutants are in run 011.
+
 Not covered or not bit-exact
 ----------------------------
 

@@ -98,18 +98,44 @@ one.
      - 0
      - 12,280
      - 85,978
+   * - 010
+     - 7cc38a4
+     - 12
+     - placement of ``amberjack_meq_t12``
+     - +15.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 14,870
+     - 91,973
+   * - 011
+     - f07062f
+     - 12
+     - ``amberjack_meq_t12``: whole sign-off and own checks
+     - +13.3
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 13,665
+     - 95,416
 
 Overflow is the global router's count of gcell edges over their full
 capacity after repair, and DRC is the router's and the sign-off deck's
 count. Run 005 holds the project's own checks on the layout of run 004,
 run 006 the hold repair that led to the layout of run 007, run 007 the
 whole sign-off and every own check from one clean-checkout ``make
-signoff``, run 008 the hand-off views, and run 009 the release of 1.0. Cell area in run 006 is the
+signoff``, run 008 the hand-off views, run 009 the release of 1.0, run 010 the trial
+placement of the derivative ``amberjack_meq_t12`` at ``TAPS = 12`` and run
+011 its sign-off. Cell area in run 006 is the
 flow's count, without taps; the other rows give sign-off's.
 
 RTL freeze
 ----------
 
 The RTL was frozen at commit 2a1e9c9, the last RTL change (``TAPS`` set to
-10). The runs since then changed no RTL file, and a later RTL change needs
-a reason from a report, a review or a failing test.
+10). The runs since then changed no RTL file; the derivative added only its
+wrapper, ``rtl/derivatives/amberjack_meq_t12.sv``, which sets ``TAPS = 12``
+on the frozen block. A later RTL change needs a reason from a report, a
+review or a failing test.
