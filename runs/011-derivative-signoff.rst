@@ -91,23 +91,42 @@ level. In the same command its LEF part did not run, because the recipe
 stopped at the port comparison; run by hand on this layout it passed (418
 pins, ten bands), and ``make views-check`` now runs both parts.
 
-The mutation draw of this level left six survivors, which the testbench
-has not yet been shown to catch:
+The mutation draw of this level left six survivors. Each was read against
+the RTL and applied by hand to a copy of it. With the unchanged testbench
+all twelve runs pass on every one, and a scratch bench that drives random
+legal traffic (sample pairs with irregular timing, enable gaps of 0 to 40%,
+every register with random strobes and ready signals, random ``rst_n`` and
+``aresetn`` pulses, zero and random start states) gave outputs equal to the
+clean RTL's in every cycle of six runs of 200,000 cycles for each mutant.
+The same bench found two nearby faults within 8,000 cycles (the address
+fault on bit 2, the extra lane writes to word 1). This is simulation, not a
+proof, and the testbench was left as it is.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - change
+     - why no output changes
    * - 11
      - ``meq_sram_sp.sv`` line 21, address bit 3 of stream 2's sample memory stuck at 1
+     - the ring folds onto 16 words, and at ``TAPS = 12`` the design reads
+       only ages 1 to 7, never two addresses 8 apart
    * - 18
      - ``meq_regs.sv`` line 133, ``request_write`` not loaded on an accepted access
+     - it is read only before the next ``aclk`` edge, when every request
+       finishes, and still holds its value then
    * - 27
      - ``meq_sched.sv`` line 101, the stopped frame count 29 instead of 31
+     - the frame count only forms sample memory addresses, all moved alike in
+       a ring that init clears after every reset
    * - 29, 108
      - ``meq_lane.sv`` line 176, ``write_valid`` of lanes 3 and 7 stuck at 1
+     - the extra writes fall in reset, which init overwrites, or on word 0
+       before its normal write-back
    * - 110
      - ``meq_regs.sv`` line 281, bit 19 of the symbol counter stuck at 0
+     - observable only after 524,288 symbols, about 150 s of simulation
+       against the 40 s of the twelve runs
 
 Not run here: ``signoff run --release``, which the release covers.
