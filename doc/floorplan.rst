@@ -238,13 +238,12 @@ Lane array
 The twelve lanes stand in six rows, each a back-to-back pair ``2p`` and
 ``2p+1`` as in ``amberjack_meq``: the two tap memories of a row stand in the
 middle of the lane band, each with its pins facing its own lane's logic,
-and the twelve memories form one column. The other arrangements that fit
-the band leave memories that do not face their lanes: three columns of
-four rows put the third column's memory against a neighbour's logic or
-against the sum tree, and rows of four (run 001) leave the middle pairs'
-logic to reach around their neighbours. With six rows the sum tree east of
-the array sees every lane's result within one row pitch of its row, and the
-update broadcast from the trackers runs along each row.
+and the twelve memories form one column. Three lanes to a row would leave
+one lane of each row without a back-to-back partner, and four to a row (run
+001) needs two memory columns, with the western pairs' results crossing
+the eastern pairs' logic on their way to the sum tree. With two lanes to a
+row, each lane's result and its update from the trackers cross at most one
+other lane.
 
 .. list-table::
    :header-rows: 1

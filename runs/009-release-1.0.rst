@@ -1,7 +1,7 @@
 Run 009: release 1.0
 ====================
 
-Release 1.0 is commit ea368a0, tagged ``v1.0``. It was cloned into an
+Release 1.0 is commit ea368a0. It was cloned into an
 empty folder, with an empty build folder and an empty home, and on that one
 build ``make signoff`` ran once, followed by ``signoff run
 signoff/amberjack_meq.toml --release``. Both passed, with nothing open:
