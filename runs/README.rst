@@ -120,6 +120,18 @@ one.
      - 0
      - 13,665
      - 95,416
+   * - 012
+     - bd52687
+     - 10 and 12
+     - release 1.1: ``make signoff`` of both levels and ``--release`` of
+       ``amberjack_meq_t12`` from a clean checkout
+     - +9.7, +13.3
+     - 0
+     - +6.3, +6.4
+     - 0
+     - 0
+     - 12,280, 13,665
+     - 85,978, 95,416
 
 Overflow is the global router's count of gcell edges over their full
 capacity after repair, and DRC is the router's and the sign-off deck's
@@ -127,8 +139,8 @@ count. Run 005 holds the project's own checks on the layout of run 004,
 run 006 the hold repair that led to the layout of run 007, run 007 the
 whole sign-off and every own check from one clean-checkout ``make
 signoff``, run 008 the hand-off views, run 009 the release of 1.0, run 010 the trial
-placement of the derivative ``amberjack_meq_t12`` at ``TAPS = 12`` and run
-011 its sign-off. Cell area in run 006 is the
+placement of the derivative ``amberjack_meq_t12`` at ``TAPS = 12``, run
+011 its sign-off and run 012 the release of 1.1. Cell area in run 006 is the
 flow's count, without taps; the other rows give sign-off's.
 
 RTL freeze
