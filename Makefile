@@ -146,6 +146,7 @@ ci-function:
 
 ci-level:
 	$(MAKE) ci-function
+	$(MAKE) regs-bench
 	$(MAKE) finish
 	$(MAKE) route-check
 	$(MAKE) equiv
