@@ -54,3 +54,31 @@ bench-taps: $(BENCH_DIR)/files.f
 	done; \
 	echo "bench-taps: $$failed runs failed"; \
 	test $$failed -eq 0
+
+# the register file alone, with SYMBOLS counted past bit 19; REGS_BENCH_RTL takes another copy of
+# the register file in its place, such as a mutant
+REGS_BENCH_DIR := $(LEVEL_DIR)/regs-bench
+REGS_BENCH_RTL ?= rtl/meq_regs.sv
+REGS_BENCH_LOG := $(REGS_BENCH_DIR)/regs.log
+
+# a derivative sets TAPS in its wrapper
+REGS_BENCH_TAPS := $(if $(filter -,$(TAPS)),$(shell sed -n 's/^ *\.TAPS(\([0-9]*\)).*/\1/p' $(SYNTH_EXTRA_RTL)),$(TAPS))
+
+.PHONY: regs-bench
+
+regs-bench: $(REGS_BENCH_RTL) tb/meq_regs_tb.sv
+	@test -n "$(REGS_BENCH_TAPS)" || { echo "regs-bench: no TAPS for $(LEVEL)"; exit 1; }
+	@mkdir -p $(REGS_BENCH_DIR)
+	@start=$$(date +%s%N); \
+	poppy sim $^ --top meq_regs_tb -G TAPS=$(REGS_BENCH_TAPS) --timescale 1ns/1ps --threads 2 --build-threads 2 \
+	  --cache $(REGS_BENCH_DIR)/cache > $(REGS_BENCH_LOG) 2>&1; \
+	status=$$?; \
+	time_ms=$$((($$(date +%s%N) - start) / 1000000)); \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(REGS_BENCH_LOG))" = "REGS PASS" ]; then \
+	  echo "regs-bench $(LEVEL) TAPS=$(REGS_BENCH_TAPS) $(REGS_BENCH_RTL): PASS $$time_ms ms"; \
+	else \
+	  echo "regs-bench $(LEVEL) TAPS=$(REGS_BENCH_TAPS) $(REGS_BENCH_RTL): FAIL exit $$status after $$time_ms ms," \
+	    "see $(REGS_BENCH_LOG)"; \
+	  tail -n 1 $(REGS_BENCH_LOG); grep -m 1 '^ERROR' $(REGS_BENCH_LOG); \
+	  exit 1; \
+	fi
