@@ -27,9 +27,9 @@ finish: $(FINAL_DEF) $(FINAL_GDS)
 views: $(BACKEND_VIEWS)/$(TOP).lef $(BACKEND_VIEWS)/$(TOP).ss.lib $(BACKEND_VIEWS)/$(TOP).ff.lib
 backend: finish views
 
-backend_common := constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl
+backend_common := constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/vt_mix.tcl
 cts_inputs := $(FLOW_DIR)/5_place.def $(FLOW_DIR)/scan_chains.tsv $(backend_common) flow/cts.tcl flow/scan_restitch.tcl
-route_inputs := $(BACKEND_DIR)/cts.odb $(backend_common) flow/route.tcl
+route_inputs := $(BACKEND_DIR)/cts.odb $(backend_common) flow/route.tcl flow/decap.tcl
 extract_inputs := $(BACKEND_DIR)/route.odb $(backend_common) flow/views.tcl
 eco_inputs := $(BACKEND_DIR)/route.odb $(BACKEND_DIR)/route.ss.spef $(BACKEND_DIR)/route.ff.spef $(backend_common) flow/eco.tcl
 finish_inputs := $(BACKEND_DIR)/eco.odb flow/settings.tcl flow/corners.tcl flow/finish.tcl flow/merge_gds.py
