@@ -43,12 +43,13 @@ RTL := $(sort $(wildcard rtl/*.sv)) $(SYNTH_EXTRA_RTL)
 -include tools/sim.mk
 NETLIST := $(FLOW_DIR)/synth/$(TOP).v
 
-.PHONY: synth floorplan pdn scan place picture check-floorplan early placement-slacks compare-placements FORCE
+.PHONY: synth floorplan pdn scan spares place picture check-floorplan early placement-slacks compare-placements FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 scan: $(FLOW_DIR)/4_scan.odb
+spares: $(FLOW_DIR)/4_spares.odb
 place: $(FLOW_DIR)/5_place.def
 picture: $(FLOW_DIR)/5_place.png
 
@@ -57,7 +58,8 @@ synth_inputs := $(RTL) constraints/func.sdc tools/synth.tcl
 floorplan_inputs := $(NETLIST) constraints/func.sdc flow/settings.tcl $(LEVEL_SETTINGS) flow/floorplan.tcl
 pdn_inputs := $(FLOW_DIR)/2_floorplan.odb flow/settings.tcl $(LEVEL_SETTINGS) flow/pdn.tcl
 scan_inputs := $(FLOW_DIR)/3_pdn.odb flow/settings.tcl $(LEVEL_SETTINGS) flow/scan_swap.tcl
-place_inputs := $(FLOW_DIR)/4_scan.odb constraints/func.sdc flow/settings.tcl $(LEVEL_SETTINGS) flow/place.tcl
+spares_inputs := $(FLOW_DIR)/4_scan.odb flow/settings.tcl $(LEVEL_SETTINGS) flow/spares.tcl
+place_inputs := $(FLOW_DIR)/4_spares.odb constraints/func.sdc flow/settings.tcl $(LEVEL_SETTINGS) flow/place.tcl flow/vt_mix.tcl
 
 $(FLOW_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)/logs
@@ -69,6 +71,7 @@ $(FLOW_DIR)/synth.sum: $(synth_inputs)
 $(FLOW_DIR)/floorplan.sum: $(floorplan_inputs)
 $(FLOW_DIR)/pdn.sum: $(pdn_inputs)
 $(FLOW_DIR)/scan.sum: $(scan_inputs)
+$(FLOW_DIR)/spares.sum: $(spares_inputs)
 $(FLOW_DIR)/place.sum: $(place_inputs)
 
 $(NETLIST): $(FLOW_DIR)/synth.sum
@@ -82,6 +85,9 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/pdn.sum
 
 $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/scan.sum
 	$(LAYOUT) flow/scan_swap.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_scan.log
+
+$(FLOW_DIR)/4_spares.odb: $(FLOW_DIR)/spares.sum
+	$(LAYOUT) flow/spares.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_spares.log
 
 $(FLOW_DIR)/5_place.def: $(FLOW_DIR)/place.sum
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_place.log
@@ -98,7 +104,8 @@ check-floorplan:
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --netlist $(NETLIST) --chains $(CHECK_CHAINS)
 
 # setup slack of every functional endpoint of the placement, and a comparison endpoint by endpoint
-# with the placement of amberjack_meq
+# with the placement of amberjack_meq, or with BASE_ODB, a placed database of the same level such as
+# that of an earlier release (make place at its commit, then copy 5_place.odb out of the build folder)
 PLACE_SLACKS := $(FLOW_DIR)/reports/5_place_slacks.rpt
 placement-slacks:
 	@test -f $(FLOW_DIR)/5_place.odb || { echo "no placement $(FLOW_DIR)/5_place.odb"; exit 1; }
@@ -106,12 +113,23 @@ placement-slacks:
 	    > $(FLOW_DIR)/logs/5_place_slacks.log 2>&1
 	@tail -n 1 $(FLOW_DIR)/logs/5_place_slacks.log
 
+LEVEL_PREFIX = $$(python3 -c 'import sys; sys.path.insert(0, "scripts"); from check_floorplan import read_settings; print(read_settings("flow/settings.tcl").get("hier_prefix", ""))')
+BASE_ODB ?=
+BASE_SLACKS := $(FLOW_DIR)/reports/base_place_slacks.rpt
 compare-placements:
+ifeq ($(BASE_ODB),)
 	$(MAKE) --no-print-directory LEVEL=amberjack_meq placement-slacks
 	$(MAKE) --no-print-directory placement-slacks
 	python3 scripts/compare_placements.py build/flow/reports/5_place_slacks.rpt $(PLACE_SLACKS) \
-	    --prefix "" "$$(python3 -c 'import sys; sys.path.insert(0, "scripts"); from check_floorplan import read_settings; print(read_settings("flow/settings.tcl").get("hier_prefix", ""))')" \
-	    --names amberjack_meq $(LEVEL)
+	    --prefix "" "$(LEVEL_PREFIX)" --names amberjack_meq $(LEVEL)
+else
+	@test -f $(BASE_ODB) || { echo "no base placement $(BASE_ODB)"; exit 1; }
+	REPORT_ODB=$(BASE_ODB) REPORT_OUT=$(BASE_SLACKS) $(LAYOUT) scripts/placement_slacks.tcl \
+	    > $(FLOW_DIR)/logs/base_place_slacks.log 2>&1
+	$(MAKE) --no-print-directory placement-slacks
+	python3 scripts/compare_placements.py $(BASE_SLACKS) $(PLACE_SLACKS) \
+	    --prefix "$(LEVEL_PREFIX)" "$(LEVEL_PREFIX)" --names base $(LEVEL)
+endif
 
 early: $(FLOW_DIR)/5_place.def
 	signoff run signoff/$(TOP).toml --early $< --out $(LEVEL_DIR)/signoff-early
@@ -121,7 +139,7 @@ include tools/backend.mk
 include tools/checks.mk
 
 .PHONY: macro-views vectors route-check ci ci-function ci-level side-by-side level-dir signoff signoff-level layout \
-    final-floorplan layout-picture
+    final-floorplan layout-picture handoff-views decap-trial spare-table spare-tables
 
 # memory views without internal power, read by sign-off
 MACRO_VIEWS := build/views/fakeram_32x46.lib build/views/fakeregfile_32x46.lib
@@ -226,6 +244,41 @@ signoff-level:
 	echo "== $(LEVEL): make signoff summary ($(SIGNOFF_SUMMARY))"; cat $(SIGNOFF_SUMMARY); \
 	grep -h '^SIGNOFF' $(SIGNOFF_LOG) | tail -n 1; \
 	exit $$status
+
+# the route and ECO stages of the level's clock tree stage again at another decap share, in a folder
+# of their own, for the comparison of the ECO stage with and without decap
+DECAP_TRIAL_DIR = $(LEVEL_DIR)/decap-trial-$(DECAP_SHARE)
+decap-trial:
+	@test -n "$(DECAP_SHARE)" || { echo "decap-trial: set DECAP_SHARE"; exit 1; }
+	@test -f $(BACKEND_DIR)/cts.odb || { echo "no clock tree stage $(BACKEND_DIR)/cts.odb"; exit 1; }
+	@rm -rf $(DECAP_TRIAL_DIR) && mkdir -p $(DECAP_TRIAL_DIR)/logs
+	cp $(BACKEND_DIR)/cts.odb $(DECAP_TRIAL_DIR)/
+	BACKEND_DIR=$(DECAP_TRIAL_DIR) DECAP_SHARE=$(DECAP_SHARE) $(LAYOUT) flow/route.tcl > $(DECAP_TRIAL_DIR)/logs/7_route.log 2>&1
+	for corner in ss ff; do \
+	    BACKEND_DIR=$(DECAP_TRIAL_DIR) VIEW_ODB=$(DECAP_TRIAL_DIR)/route.odb VIEW_DIR=$(DECAP_TRIAL_DIR) VIEW_STEM=route \
+	        VIEW_KINDS=spef VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(DECAP_TRIAL_DIR)/logs/8_extract_$$corner.log 2>&1 \
+	        || exit 1; \
+	done
+	BACKEND_DIR=$(DECAP_TRIAL_DIR) $(LAYOUT) flow/eco.tcl > $(DECAP_TRIAL_DIR)/logs/8_eco.log 2>&1
+	@grep -h -E '^decap:' $(DECAP_TRIAL_DIR)/logs/7_route.log
+	@grep -h -E '^eco:' $(DECAP_TRIAL_DIR)/logs/8_eco.log
+	@grep -h -A 4 '^after the ECO' $(DECAP_TRIAL_DIR)/logs/8_eco.log
+
+# spare cell and decap tables of the finished layout, one document for each level
+spare-table:
+	@test -f $(FINAL_DEF) || { echo "no finished layout $(FINAL_DEF)"; exit 1; }
+	python3 scripts/spare_table.py --def $(FINAL_DEF) --out doc/spares_$(LEVEL).rst
+
+spare-tables:
+	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level spare-table || exit 1; done
+
+# the hand-off views of the level as committed: the abstract and the Liberty models at SS and FF, each
+# written by flow/views.tcl; sign-off compares the committed copies with those just built
+HANDOFF_VIEWS := $(TOP).lef $(TOP).ss.lib $(TOP).ff.lib
+handoff-views:
+	@for view in $(HANDOFF_VIEWS); do test -f $(BACKEND_VIEWS)/$$view || { echo "no view $(BACKEND_VIEWS)/$$view"; exit 1; }; done
+	@mkdir -p views
+	cp $(addprefix $(BACKEND_VIEWS)/,$(HANDOFF_VIEWS)) views/
 
 # the floorplan and scan check on the finished layout with the chains as stitched after the tree
 final-floorplan:

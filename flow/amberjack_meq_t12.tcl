@@ -9,3 +9,6 @@ set hier_prefix u_meq.
 set core_width 179.820
 set core_height 119.880
 
+
+# spare cells
+set spare_rows 9

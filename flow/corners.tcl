@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/vt_mix.tcl
 
 proc flow_setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -182,6 +183,23 @@ proc buffer_ports {} {
         set cell [get_property $driver instance]
         if {![get_property $cell is_sequential] && ![get_property $cell is_buffer]} {
             set_dont_touch [insert_buffer -net $net -buffer_cell $port_buffer -buffer_name [port_buffer_name $port output]]
+            incr port_buffers
+        }
+    }
+
+    # the Liberty model times the block with every output port at its full load, so a gate that
+    # reads an output port's net sees a slow edge in the model that the block does not have
+    # (3.6 ps of setup at s_axi_rready in run 011); such gates read the port through a buffer of their own
+    foreach port [all_outputs] {
+        set net [get_nets -of_objects $port]
+        set core [port_buffer_name $port core]
+        set loads {}
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            if {![string match ${core}* [get_full_name [get_property $pin instance]]]} { lappend loads $pin }
+        }
+        if {[llength $loads] > 0} {
+            set_dont_touch [insert_buffer -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_L -buffer_name $core \
+                -net_name $core]
             incr port_buffers
         }
     }

@@ -42,6 +42,42 @@ if {$scan_fanout > 100} {
     puts "scan_en tree: largest fanout [scan_enable_fanout] after buffering"
 }
 
+# the tree's buffers keep their sizes, since hold repair in shift mode would size them down to hold
+# cells, and design repair skips a net under case analysis, which left 426 ps of slew at SE pins
+# (sign-off's limit 320 ps) on the first layout with spares
+proc scan_enable_buffers {} {
+    set nets [list [get_nets -of_objects [get_ports scan_en]]]
+    set buffers {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_property $pin instance]
+            if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+                lappend buffers $cell
+                lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            }
+        }
+    }
+    return $buffers
+}
+set scan_buffers [scan_enable_buffers]
+foreach cell $scan_buffers { set_dont_touch $cell }
+puts "scan_en tree: [llength $scan_buffers] buffers kept at their sizes"
+
+# spare clock pins
+# the tree leaves the spare flops and clock gates out of its balancing, and each hangs on the leaf of
+# its nearest flip-flop once the tree stands; with the 80 gates of amberjack_meq in the balancing,
+# setup after the repair of this stage fell from -2.1 ps to -9.3 ps (run 013)
+set block [ord::get_db_block]
+set spare_sinks {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
+        [$inst findITerm CLK] disconnect
+        lappend spare_sinks $inst
+    }
+}
+
 # clock trees
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set delay_buffer BUFx4_ASAP7_75t_L
@@ -61,6 +97,31 @@ foreach clock [all_clocks] {
         insert_buffer -net $net -buffer_cell [lindex $clock_buffers 1] -buffer_name [get_name $clock]_root
     }
 }
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set leaves {}
+foreach pin [register_clock_pins clk] {
+    set inst [sta::sta_to_db_inst [get_property $pin instance]]
+    lappend leaves [list {*}[inst_center $inst] [[$inst findITerm CLK] getNet]]
+}
+foreach sink $spare_sinks {
+    lassign [inst_center $sink] x y
+    set best ""
+    set nearest 1e30
+    foreach leaf $leaves {
+        set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set best [lindex $leaf 2]
+        }
+    }
+    [$sink findITerm CLK] connect $best
+}
+puts "spare clock pins hung on their nearest leaves: [llength $spare_sinks]"
+estimate_parasitics -placement
 
 # aclk against clk
 # the two clocks meet at synchronous crossings, so the earlier tree gets a buffer at its root
@@ -202,6 +263,14 @@ timing_summary "memory clocks moved"
 # the limits keep a tenth in hand, as sign-off's extraction reads slews a little higher
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin [flow_setting SETUP_MARGIN 5] -skip_vt_swap
+# thresholds only where sizing falls short; the repair swaps freely, also on paths that meet, so the
+# cells with most slack go back to LVT down to the placement's SLVT target
+if {[sta::worst_slack -max] < [flow_setting SETUP_MARGIN 5]} {
+    set_opt_config -keep_sizing_vt 0
+    repair_timing -setup -setup_margin [flow_setting SETUP_MARGIN 5]
+    set_opt_config -keep_sizing_vt 1
+    recover_lvt $slvt_share_target $slvt_recovery_margin
+}
 repair_timing -hold -hold_margin [flow_setting HOLD_MARGIN 5] {*}[flow_setting HOLD_TOOL_ARGS ""]
 detailed_placement
 check_placement

@@ -71,6 +71,37 @@ foreach inst $locked {
 check_placement
 puts "eco: [llength $changed] cells new or resized"
 
+# distance of each new cell from the cells on its nets, which grows where the rows near them are full
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set distances {}
+foreach inst $changed {
+    if {[info exists before([$inst getName])]} continue
+    set sx 0.0
+    set sy 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} continue
+            lassign [inst_center [$other getInst]] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            incr count
+        }
+    }
+    if {!$count} continue
+    lassign [inst_center $inst] x y
+    lappend distances [expr {(abs($x - $sx / $count) + abs($y - $sy / $count)) / [$block getDbUnitsPerMicron]}]
+}
+set far [llength [lmap distance $distances { if {$distance > 5.0} { set distance } else continue }]]
+set total [tcl::mathop::+ 0.0 {*}$distances]
+puts [format "eco: %d new cells, %.2f um from their nets' cells on average, %.2f um at most, %d over 5 um" \
+    [llength $distances] [expr {$total / max(1, [llength $distances])}] [tcl::mathfunc::max 0.0 {*}$distances] $far]
+
 # wires of every net at a changed cell are routed again
 set touched {}
 foreach inst $changed {

@@ -287,4 +287,58 @@ for {set band 0} {$band < $bands} {incr band} {
 puts [format "M7: %d of %d tracks reserved in %d bands of %d tracks every %d" \
     $reserved $tracks $bands $band_tracks $period]
 
+# spare cells
+# the clusters join the netlist here and are placed on their grid after the scan swap; every input
+# is tied through the cluster's own tie cells and the outputs stay open
+# the flops take clk itself: behind their own gate, closed in functional mode, the timer held them
+# unclocked in both modes and the scan inputs after them unconstrained (run 013), so the gate stands
+# beside them with its output open
+set db [ord::get_db]
+set clock_net [[$block findBTerm clk] getNet]
+set scan_enable [[$block findBTerm scan_en] getNet]
+for {set row 0} {$row < $spare_rows} {incr row} {
+    for {set column 0} {$column < $spare_columns} {incr column} {
+        set prefix [format "spare_x%02dy%02d" $column $row]
+        foreach {cell master} $spare_mix {
+            set found [$db findMaster $master]
+            if {$found eq "NULL"} { error "spare cell $cell: no master $master" }
+            set spare_cell($cell) [odb::dbInst_create $block $found ${prefix}_$cell]
+        }
+        set low [odb::dbNet_create $block ${prefix}_low]
+        set high [odb::dbNet_create $block ${prefix}_high]
+        [$spare_cell(tielo) findITerm L] connect $low
+        [$spare_cell(tiehi) findITerm H] connect $high
+        [$spare_cell(gate) findITerm CLK] connect $clock_net
+        [$spare_cell(gate) findITerm ENA] connect $low
+        [$spare_cell(gate) findITerm SE] connect $scan_enable
+        foreach flop {flop0 flop1} {
+            [$spare_cell($flop) findITerm CLK] connect $clock_net
+            [$spare_cell($flop) findITerm D] connect $low
+            [$spare_cell($flop) findITerm SE] connect $scan_enable
+        }
+        foreach {cell master} $spare_mix {
+            if {$cell in {flop0 flop1 gate tiehi tielo}} continue
+            set net [expr {$cell in {nand2 aoi22} ? $high : $low}]
+            foreach iterm [$spare_cell($cell) getITerms] {
+                if {[$iterm isInputSignal]} { $iterm connect $net }
+            }
+            $spare_cell($cell) setDoNotTouch 1
+        }
+        $spare_cell(tiehi) setDoNotTouch 1
+        $spare_cell(tielo) setDoNotTouch 1
+        $low setDoNotTouch 1
+        $high setDoNotTouch 1
+    }
+}
+puts "spares: [expr {$spare_columns * $spare_rows}] clusters of [expr {[llength $spare_mix] / 2}] cells"
+
+# the synthesized netlist with the spare cells, which sign-off compares the final netlist with
+set taps {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[string match TAPCELL* [$master getName]]} { lappend taps [$master getName] }
+    }
+}
+write_verilog -remove_cells $taps $flow_dir/2_floorplan.v
+
 write_db $flow_dir/2_floorplan.odb

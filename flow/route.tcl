@@ -18,12 +18,25 @@ timing_summary "global route"
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin [flow_setting SETUP_MARGIN 5] -skip_vt_swap
+# thresholds only where sizing falls short; the repair swaps freely, also on paths that meet, so the
+# cells with most slack go back to LVT down to the placement's SLVT target
+if {[sta::worst_slack -max] < [flow_setting SETUP_MARGIN 5]} {
+    set_opt_config -keep_sizing_vt 0
+    repair_timing -setup -setup_margin [flow_setting SETUP_MARGIN 5]
+    set_opt_config -keep_sizing_vt 1
+    recover_lvt $slvt_share_target $slvt_recovery_margin
+}
 repair_timing -hold -hold_margin [flow_setting HOLD_MARGIN 5] {*}[flow_setting HOLD_TOOL_ARGS ""]
 detailed_placement
 global_route -end_incremental -congestion_report_file $backend_dir/congestion_repaired.rpt
 check_placement
 estimate_parasitics -global_routing
 timing_summary "repaired on global routes"
+
+# decap
+source flow/decap.tcl
+insert_decaps [flow_setting DECAP_SHARE $decap_share]
+check_placement
 write_db $backend_dir/global_route.odb
 write_guides $backend_dir/route.guide
 

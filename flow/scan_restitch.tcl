@@ -154,10 +154,9 @@ proc restitch_chains {record_in record_out leaf_band flop_band scene} {
     foreach pin [concat [register_clock_pins clk] [register_clock_pins aclk]] {
         dict set sta_pin [get_full_name [get_property $pin instance]] $pin
     }
+    # every arrival is read before the first edit, which would make the timer update again
     set leaf_arrival {}
-    array set flops {}
-    array set head {}
-    set old_nets {}
+    set found {}
     foreach entry $entries {
         lassign $entry chain position clock name
         set inst [$block findInst $name]
@@ -166,12 +165,19 @@ proc restitch_chains {record_in record_out leaf_band flop_band scene} {
             set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
         }
         if {$inst eq "NULL"} { error "scan flop $name not found" }
-        set leaf [[$inst findITerm CLK] getNet]
-        set leaf_name [$leaf getName]
+        set leaf_name [[[$inst findITerm CLK] getNet] getName]
         if {![dict exists $leaf_arrival $leaf_name]} {
             if {![dict exists $sta_pin $name]} { error "no clock pin of $name in the timer" }
             dict set leaf_arrival $leaf_name [pin_arrival [dict get $sta_pin $name] $scene]
         }
+        lappend found [list $chain $position $clock $inst $leaf_name]
+    }
+
+    array set flops {}
+    array set head {}
+    set old_nets {}
+    foreach entry $found {
+        lassign $entry chain position clock inst leaf_name
         lassign [$inst getLocation] x y
         lappend flops($clock) [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $leaf_name \
             [dict get $leaf_arrival $leaf_name]]

@@ -23,6 +23,8 @@ foreach inst [$block getInsts] {
             continue
         }
         if {[regexp {^ICG} [$master getName]]} continue
+        # spare flops are scan flops already
+        if {[regexp {^SDFH} [$master getName]] && [string match spare_* $name]} continue
         error "no scan twin for $name ([$master getName])"
     }
     set scan_master [$db findMaster $twin($size)_ASAP7_75t_$vt]

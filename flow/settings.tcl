@@ -75,6 +75,35 @@ set scan_output_gate AND2x2_ASAP7_75t_L
 set scan_leaf_band 8.64
 set scan_flop_band 0.54
 
+# spare cells
+# clusters on a grid of columns and rows over the core, about 1.5% of the placed cells, the first
+# column inside the input band and the first row inside the register strip; a grid point on a
+# memory or a tap takes the nearest free place within the search distance
+set spare_columns 10
+set spare_rows 8
+set spare_edge_x 3.3
+set spare_edge_y 1.62
+set spare_search 12.0
+# no logic cell lies farther than this from the centre of a cluster (Manhattan, um)
+set spare_reach_max 20.0
+set spare_mix {
+    inv_small INVx1_ASAP7_75t_L
+    inv_large INVx4_ASAP7_75t_SL
+    buf_small BUFx2_ASAP7_75t_L
+    buf_large BUFx4f_ASAP7_75t_SL
+    nand2 NAND2x1_ASAP7_75t_SL
+    nor2 NOR2x1_ASAP7_75t_L
+    aoi22 AOI22x1_ASAP7_75t_SL
+    oai22 OAI22x1_ASAP7_75t_L
+    xor2 XOR2x1_ASAP7_75t_SL
+    hold HB1xp67_ASAP7_75t_L
+    flop0 SDFHx1_ASAP7_75t_L
+    flop1 SDFHx1_ASAP7_75t_L
+    gate ICGx2_ASAP7_75t_L
+    tiehi TIEHIx1_ASAP7_75t_L
+    tielo TIELOx1_ASAP7_75t_L
+}
+
 # placement
 set place_density 0.70
 # SLVT stays under 32% of the cells, with room for the tree and hold buffers
@@ -82,6 +111,16 @@ set slvt_share_max 0.32
 set slvt_share_target 0.29
 set slvt_recovery_margin 15
 set threads 8
+
+# decap
+# kit decap cells go in after the repair on global routes, on this share of the free area, with
+# free sites kept beside every flip-flop and clock gate and free strips beside the memories
+# (Floorplan, section Decap)
+set decap_share 0.5
+set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+    DECAPx1_ASAP7_75t_L}
+set decap_keep_sites 4
+set decap_memory_keep 3.0
 
 # a derivative level reads its own settings last (LEVEL_SETTINGS), over those above
 if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {

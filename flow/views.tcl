@@ -47,18 +47,30 @@ if {$corner ne "" && "liberty" in [flow_setting VIEW_KINDS "spef liberty"]} {
     set ::clock_tree_built 1
     read_sdc $model_sdc
     timing_summary "model at $corner"
-    write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/$stem.$corner.lib
+    write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/$stem.$corner.raw.lib
+
+    # the hand-off copy names its generator in place of the tool's stamp
+    set source [open $view_dir/$stem.$corner.raw.lib]
+    set sink [open $view_dir/$stem.$corner.lib w]
+    puts $sink "/* written by flow/views.tcl from the finished layout of $design, $corner corner */"
+    while {[gets $source line] >= 0} {
+        if {[regexp {^/\* generated-by: } $line]} continue
+        puts $sink $line
+    }
+    close $source
+    close $sink
+    file delete $view_dir/$stem.$corner.raw.lib
 }
 
 # netlist, constraints and abstract
 if {$corner eq ""} {
     load_design $source_odb {ss}
 
-    # netlist without fillers and taps
+    # netlist without fillers, decaps and taps
     set physical {}
     foreach library [[ord::get_db] getLibs] {
         foreach master [$library getMasters] {
-            if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} {
+            if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
                 lappend physical [$master getName]
             }
         }
@@ -81,8 +93,10 @@ if {$corner eq ""} {
 
     set source [open $view_dir/$stem.raw.lef]
     set sink [open $view_dir/$stem.lef w]
+    puts $sink "# written by flow/views.tcl from the finished layout of $design"
     set layer ""
     while {[gets $source line] >= 0} {
+        if {[regexp {^# generated-by: } $line]} continue
         if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
             puts $sink $line
             continue

@@ -6,28 +6,42 @@ import math
 import re
 import subprocess
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
+
+from vt_share import COUNTED, flavour
 
 ORIENT_FLIPS_X = {"N": False, "FN": True, "S": True, "FS": False}
 CLOCK_PINS = {"CLK"}
 
+# values that span lines (spare_mix) come out with their backslashes and newlines escaped
+SETTINGS_DUMP = r"""
+foreach name [lsort [info globals]] {
+    if {![array exists ::$name]} { puts "$name\t[string map [list "\\" "\\\\" "\n" "\\n"] [set ::$name]]" }
+}
+"""
+
 
 def read_settings(path):
-    script = f'source {path}\nforeach name [lsort [info globals]] {{ if {{![array exists ::$name]}} {{ puts "$name\\t[set ::$name]" }} }}\n'
+    """The flow settings; flow/settings.tcl reads the level's own file (LEVEL_SETTINGS) over its values."""
+    script = f"source {path}\n{SETTINGS_DUMP}"
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
         raise SystemExit(f"cannot read {path}: {result.stderr.strip()}")
     settings = {}
     for line in result.stdout.splitlines():
         name, _, value = line.partition("\t")
-        settings[name] = value
+        settings[name] = re.sub(r"\\(.)", lambda m: "\n" if m.group(1) == "n" else m.group(1), value)
     return settings
 
 
-def read_lef(paths):
+def read_lef(paths, directions=None):
+    """Sizes, signal pin shapes and classes of the LEF macros; pin directions of signal and clock
+    pins go into the directions dictionary if one is given."""
     sizes = {}
     pins = defaultdict(list)
     classes = {}
+    if directions is None:
+        directions = {}
     for path in paths:
         macro = pin = None
         use = None
@@ -43,8 +57,12 @@ def read_lef(paths):
                 sizes[macro] = (float(words[1]), float(words[3]))
             elif macro and words[0] == "PIN":
                 pin, use = words[1], "SIGNAL"
+            elif pin and words[0] == "DIRECTION":
+                directions.setdefault(macro, {})[pin] = words[1]
             elif pin and words[0] == "USE":
                 use = words[1]
+                if use in ("POWER", "GROUND"):
+                    directions.get(macro, {}).pop(pin, None)
             elif pin and words[0] == "RECT" and use == "SIGNAL":
                 pins[macro].append(tuple(float(w) for w in words[1:5]))
             elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
@@ -87,8 +105,14 @@ def read_def(path):
         design["components"][plain(name)] = {
             "master": master,
             "place": (int(place.group(2)), int(place.group(3)), place.group(4)) if place else None,
+            "status": place.group(1) if place else "UNPLACED",
             "halo": tuple(abs(int(v)) for v in halo.groups()) if halo else None,
         }
+
+    design["regions"] = {}
+    for match in re.finditer(r"\n\s*- (\S+)((?: \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \))+)", section("REGIONS")):
+        corners = [int(v) for v in re.findall(r"-?\d+", match.group(2))]
+        design["regions"][match.group(1)] = [tuple(corners[i:i + 4]) for i in range(0, len(corners), 4)]
 
     design["pins"] = {}
     for match in re.finditer(r"\n\s*- (\S+) \+ NET (\S+)(.*?);", section("PINS"), re.S):
@@ -167,18 +191,15 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    lefs = [settings["tech_lef"], *settings["cell_lefs"].split(), *settings["macro_lefs"].split()]
-    sizes, lef_pins, classes = read_lef(lefs)
+    directions = {}
+    sizes, lef_pins, classes = read_lef(kit_lefs(settings), directions)
     design = read_def(args.def_file)
     units = design["units"]
     result = Checker()
 
     die = design["die"]
     rows = design["rows"]
-    if not rows:
-        raise SystemExit("the DEF has no rows")
-    core = (min(r[0] for r in rows), min(r[1] for r in rows),
-            max(r[0] + r[2] for r in rows), max(r[1] for r in rows) + round(float(settings["row_height"]) * units))
+    core = core_box(design, settings)
     core_width = (core[2] - core[0]) / units
     core_height = (core[3] - core[1]) / units
     core_area = core_width * core_height
@@ -214,13 +235,14 @@ def main():
                       if c["master"] in sizes and not c["master"].startswith("FILLER"))
     print(f"      utilization {100 * placed_area / core_area:.1f}% (cells, taps and macros, no fillers)")
 
-    # threshold mix
-    flavours = [re.search(r"_ASAP7_75t_(L|SL)$", c["master"]) for c in design["components"].values()
-                if not c["master"].startswith(("TAPCELL", "FILLER"))]
-    flavours = [f.group(1) for f in flavours if f]
-    slvt = flavours.count("SL") / len(flavours) if flavours else 1.0
+    # threshold mix, counted as by the threshold check of the finished layout
+    flavours = Counter(flavour(c["master"]) for c in design["components"].values())
+    counted = sum(n for kind, n in flavours.items() if kind)
+    slvt = flavours["SLVT"] / counted if counted else 1.0
     limit = float(settings["slvt_share_max"])
-    result.check(slvt <= limit, "SLVT share", f"{100 * slvt:.1f}% of {len(flavours)} cells (at most {100 * limit:.0f}%)")
+    result.check(counted and slvt <= limit, "SLVT share",
+                 f"{100 * slvt:.1f}% of {counted} cells (at most {100 * limit:.0f}%)")
+    print(f"      counted: {COUNTED}")
 
     # macros
     halo_needed = round(float(settings["macro_halo"]) * units)
@@ -357,7 +379,11 @@ def main():
     result.check(not straps, "no M7 strap in a reserved band", f"{len(straps)} strap pieces")
 
     # scan chains
-    check_chains(result, design, settings, args.chains)
+    wiring = Wiring(design)
+    chained = check_chains(result, design, settings, args.chains, wiring)
+
+    # spare cells
+    check_spares(result, design, settings, sizes, directions, classes, wiring, chained)
 
     print(f"{'FAILED' if result.failures else 'PASSED'}: {result.failures} check(s) failed")
     return 1 if result.failures else 0
@@ -367,36 +393,59 @@ def macros_masters(macros):
     return sorted({c["master"] for c in macros.values()})
 
 
-def check_chains(result, design, settings, chains_path):
-    components = design["components"]
-    loads = defaultdict(list)
-    drivers = {}
-    net_of = {}
-    for net, connections in design["nets"].items():
-        for inst, pin in connections:
-            net_of[(inst, pin)] = net
-            master = components.get(inst, {}).get("master", "")
-            if inst == "PIN":
-                continue
-            if is_output(master, pin):
-                drivers[net] = (inst, pin)
-            else:
-                loads[net].append((inst, pin))
+class Wiring:
+    """Drivers and loads of every net, by instance and pin."""
 
-    def clock_port(inst):
-        net = net_of.get((inst, "CLK"))
+    def __init__(self, design):
+        self.design = design
+        self.loads = defaultdict(list)
+        self.drivers = {}
+        self.net_of = {}
+        for net, connections in design["nets"].items():
+            for inst, pin in connections:
+                self.net_of[(inst, pin)] = net
+                master = design["components"].get(inst, {}).get("master", "")
+                if inst == "PIN":
+                    continue
+                if is_output(master, pin):
+                    self.drivers[net] = (inst, pin)
+                else:
+                    self.loads[net].append((inst, pin))
+
+    def source_port(self, net, strict=False):
+        """The port that a net comes from through buffers, inverters and clock gates, and the
+        number of inverters on the way. The chain check steps back through pin A or CLK of any
+        driver; strict stops at a driver that is none of these."""
+        inversions = 0
         for _ in range(64):
             if net is None:
-                return None
-            ports = [pin for i, pin in design["nets"][net] if i == "PIN"]
+                return None, inversions
+            ports = [pin for i, pin in self.design["nets"][net] if i == "PIN"]
             if ports:
-                return ports[0]
-            if net not in drivers:
-                return None
-            source, _ = drivers[net]
-            master = components[source]["master"]
-            net = net_of.get((source, "CLK" if master.startswith("ICG") else "A"))
-        return None
+                return ports[0], inversions
+            if net not in self.drivers:
+                return None, inversions
+            source, _ = self.drivers[net]
+            master = self.design["components"][source]["master"]
+            if strict and not re.match(r"(BUF|HB|INV|CKINV|ICG)", master):
+                return None, inversions
+            inversions += bool(re.match(r"(CK)?INV", master))
+            net = self.net_of.get((source, "CLK" if master.startswith("ICG") else "A"))
+        return None, inversions
+
+    def driver_master(self, net):
+        driver = self.drivers.get(net)
+        return self.design["components"][driver[0]]["master"] if driver else None
+
+
+def check_chains(result, design, settings, chains_path, wiring):
+    """Checks the chains from the scan ports and returns the flops found on them."""
+    components = design["components"]
+    loads = wiring.loads
+    net_of = wiring.net_of
+
+    def clock_port(inst):
+        return wiring.source_port(net_of.get((inst, "CLK")))[0]
 
     def follow(net):
         """From a net, through buffers and inverters, to the next scan input or the chain's output gate."""
@@ -472,6 +521,375 @@ def check_chains(result, design, settings, chains_path):
     allowed = {n for n in plain_flops if re.search(r"_sync\.released\[[01]\]", n)}
     result.check(plain_flops == allowed and len(allowed) == 4, "only the first two synchronizer stages are plain",
                  ", ".join(sorted(plain_flops - allowed)[:5]))
+    return seen
+
+
+def kit_lefs(settings):
+    return [settings["tech_lef"], *settings["cell_lefs"].split(), *settings["macro_lefs"].split()]
+
+
+def core_box(design, settings):
+    rows = design["rows"]
+    if not rows:
+        raise SystemExit("the DEF has no rows")
+    height = round(float(settings["row_height"]) * design["units"])
+    return (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[0] + r[2] for r in rows), max(r[1] for r in rows) + height)
+
+
+def cell_box(component, sizes, units):
+    x, y, _ = component["place"]
+    width, height = sizes[component["master"]]
+    return (x, y, x + round(width * units), y + round(height * units))
+
+
+def centre(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def inside(point, box):
+    return box[0] <= point[0] < box[2] and box[1] <= point[1] < box[3]
+
+
+def clip(box, limit):
+    return (max(box[0], limit[0]), max(box[1], limit[1]), min(box[2], limit[2]), min(box[3], limit[3]))
+
+
+def subtract(boxes, cut):
+    pieces = []
+    for box in boxes:
+        if not overlaps(box, cut):
+            pieces.append(box)
+            continue
+        low, high = max(box[1], cut[1]), min(box[3], cut[3])
+        for piece in [(box[0], box[1], box[2], cut[1]), (box[0], cut[3], box[2], box[3]),
+                      (box[0], low, cut[0], high), (cut[2], low, box[2], high)]:
+            if piece[0] < piece[2] and piece[1] < piece[3]:
+                pieces.append(piece)
+    return pieces
+
+
+def unit_regions(design, settings, sizes, classes):
+    """The unit regions of the floorplan as (name, boxes) in DEF units, which tile the core.
+
+    The layout keeps the register and sum strips as fences; the lane, tracker and input regions
+    only seed the placement and are rebuilt here as the floorplan script drew them. The lane band
+    ends at the sum strip, and its west edge follows from the tap memories, which stand a halo off
+    the middle of each pair of lane columns. Where regions overlap, the one earlier in the list
+    keeps the area, and what none holds is other."""
+    units = design["units"]
+    core = core_box(design, settings)
+    for name in ("registers", "sum"):
+        if name not in design["regions"]:
+            raise SystemExit(f"the DEF has no {name} region")
+    strip = design["regions"]["registers"][0]
+    sum_strip = design["regions"]["sum"][0]
+    lanes_east, band_east = sum_strip[0], sum_strip[2]
+
+    halo = round(float(settings["macro_halo"]) * units)
+    columns = int(settings["lane_columns"])
+    memories = {}
+    for name, component in design["components"].items():
+        found = re.search(r"g_lane\[(\d+)\]\.u_lane\.u_taps\.u_ram$", name)
+        if found and classes.get(component["master"]) == "BLOCK" and component["place"]:
+            memories[int(found.group(1))] = macro_box(component, sizes[component["master"]], units)
+    if not memories:
+        raise SystemExit("no tap memory placed, so the lane band cannot be found")
+    widths = []
+    for lane, box in memories.items():
+        column = lane % columns
+        after = columns - 2 * (column // 2) - 1
+        if after > 0:
+            middle = box[2] + halo if column % 2 == 0 else box[0] - halo
+            widths.append((lanes_east - middle) / after)
+    if not widths:
+        raise SystemExit("no tap memory stands at the middle of a pair of lane columns")
+    column_width = sum(widths) / len(widths)
+    lanes_west = round(lanes_east - columns * column_width)
+
+    lane_rows = -(-len(memories) // columns)
+    row_span = (core[3] - core[1]) / lane_rows
+    quarter = (core[3] - core[1]) / 4
+    raw = [("registers", strip), ("sum", sum_strip)]
+    for lane in sorted(memories):
+        row, column = divmod(lane, columns)
+        left = lanes_west + column * column_width
+        top = core[3] - row * row_span
+        raw.append((f"lane{lane}", (round(left), round(top - row_span), round(left + column_width), round(top))))
+    for stream in range(4):
+        top = core[3] - stream * quarter
+        raw.append((f"pll{stream}", (band_east, round(top - quarter), core[2], round(top))))
+    raw.append(("input", (core[0], core[1], lanes_west, core[3])))
+
+    regions = []
+    taken = []
+    for name, box in raw:
+        boxes = [clip(box, core)]
+        for cut in taken:
+            boxes = subtract(boxes, cut)
+        regions.append((name, boxes))
+        taken.append(box)
+    rest = [core]
+    for cut in taken:
+        rest = subtract(rest, cut)
+    regions.append(("other", rest))
+    return regions
+
+
+def region_of(regions, point):
+    for name, boxes in regions:
+        if any(inside(point, box) for box in boxes):
+            return name
+    return None
+
+
+def region_title(name):
+    for pattern, title in [(r"lane(\d+)$", "lane {}"), (r"pll(\d+)$", "phase tracker {}")]:
+        found = re.match(pattern, name)
+        if found:
+            return title.format(found.group(1))
+    return {"input": "input band", "sum": "sum strip", "registers": "register strip"}.get(name, name)
+
+
+SPARE = re.compile(r"spare_(x\d\dy\d\d)_(\w+)$")
+SPARE_FLOPS = ("flop0", "flop1")
+SPARE_HIGH = ("nand2", "aoi22")
+SPARE_TIES = ("tiehi", "tielo")
+
+
+def spare_mix(settings):
+    words = settings["spare_mix"].split()
+    if not words or len(words) % 2:
+        raise SystemExit("spare_mix is not a list of cell names and masters")
+    return dict(zip(words[0::2], words[1::2]))
+
+
+def spare_clusters(design, sizes):
+    """Spare cells by cluster as {cluster: {"cells": {cell: instance}, "box": outline}}, and the
+    names that start like a spare cell without the form of one."""
+    clusters = defaultdict(lambda: {"cells": {}})
+    strays = []
+    for name, component in design["components"].items():
+        if not name.startswith("spare_"):
+            continue
+        found = SPARE.match(name)
+        if found is None:
+            strays.append(name)
+            continue
+        clusters[found.group(1)]["cells"][found.group(2)] = name
+    units = design["units"]
+    for cluster in clusters.values():
+        boxes = [cell_box(design["components"][n], sizes, units) for n in cluster["cells"].values()
+                 if design["components"][n]["place"] and design["components"][n]["master"] in sizes]
+        cluster["box"] = (min(b[0] for b in boxes), min(b[1] for b in boxes),
+                          max(b[2] for b in boxes), max(b[3] for b in boxes)) if boxes else None
+    return dict(clusters), strays
+
+
+def farthest(points, targets, step):
+    """The point farthest (Manhattan) from its nearest target, as (distance, point, target).
+    Points are binned, and for each bin only the targets that can be nearest to one of its points
+    are tried."""
+    bins = defaultdict(list)
+    for point in points:
+        bins[(int(point[0] // step), int(point[1] // step))].append(point)
+    worst = (-1.0, None, None)
+    for (column, row), members in bins.items():
+        box = (column * step, row * step, (column + 1) * step, (row + 1) * step)
+
+        def least(target):
+            return max(box[0] - target[0], 0, target[0] - box[2]) + max(box[1] - target[1], 0, target[1] - box[3])
+
+        def most(target):
+            return max(abs(target[0] - box[0]), abs(target[0] - box[2])) + \
+                max(abs(target[1] - box[1]), abs(target[1] - box[3]))
+
+        bound = min(most(t) for t in targets)
+        near = [t for t in targets if least(t) <= bound]
+        for point in members:
+            distance, target = min((abs(point[0] - t[0]) + abs(point[1] - t[1]), t) for t in near)
+            if distance > worst[0]:
+                worst = (distance, point, target)
+    return worst
+
+
+def listed(items, count=4):
+    items = list(items)
+    return ", ".join(items[:count]) + (f" and {len(items) - count} more" if len(items) > count else "")
+
+
+def check_spares(result, design, settings, sizes, directions, classes, wiring, chained):
+    units = design["units"]
+    components = design["components"]
+    nets = design["nets"]
+    net_of = wiring.net_of
+    mix = spare_mix(settings)
+    columns, rows = int(settings["spare_columns"]), int(settings["spare_rows"])
+    clusters, strays = spare_clusters(design, sizes)
+
+    # count and contents
+    grid = {f"x{c:02d}y{r:02d}" for c in range(columns) for r in range(rows)}
+    missing, extra = sorted(grid - set(clusters)), sorted(set(clusters) - grid)
+    result.check(not missing and not extra and len(clusters) == columns * rows, "spare clusters",
+                 f"{len(clusters)} of {columns} x {rows}" + (f", missing {listed(missing)}" if missing else "")
+                 + (f", not on the grid {listed(extra)}" if extra else ""))
+    wrong = [f"{name} is no spare cell name" for name in strays]
+    for cluster, content in sorted(clusters.items()):
+        cells = content["cells"]
+        for cell, master in mix.items():
+            if cell not in cells:
+                wrong.append(f"{cluster} has no {cell}")
+            elif components[cells[cell]]["master"] != master:
+                wrong.append(f"{cluster} {cell} is {components[cells[cell]]['master']}")
+        wrong += [f"{cluster} has {cell} beyond the mix" for cell in sorted(set(cells) - set(mix))]
+    result.check(not wrong, "every spare cluster holds exactly the spare mix",
+                 f"{len(mix)} cells each" + (", " + listed(wrong) if wrong else ""))
+
+    # placement
+    spares = sorted(n for content in clusters.values() for n in content["cells"].values())
+    loose = [f"{n} {components[n]['status']}" for n in spares if components[n]["status"] != "FIXED"]
+    result.check(not loose, "every spare cell FIXED", f"{len(spares) - len(loose)} of {len(spares)}"
+                 + (", " + listed(loose) if loose else ""))
+    row_height = round(float(settings["row_height"]) * units)
+    broken = []
+    for cluster, content in sorted(clusters.items()):
+        placed = [n for n in content["cells"].values() if components[n]["place"] and components[n]["master"] in sizes]
+        by_row = defaultdict(list)
+        for name in placed:
+            by_row[components[name]["place"][1]].append(cell_box(components[name], sizes, units))
+        levels = sorted(by_row)
+        starts = {min(b[0] for b in by_row[y]) for y in levels}
+        gaps = [y for y in levels for a, b in zip(sorted(by_row[y]), sorted(by_row[y])[1:]) if a[2] != b[0]]
+        if len(placed) < len(content["cells"]) or len(levels) != 2 or levels[1] - levels[0] != row_height \
+                or len(starts) != 1 or gaps:
+            broken.append(cluster)
+    result.check(not broken, "spare clusters on two rows from one edge, cells abutting", listed(broken))
+    # grid of the spare script, whose outer points stand at the edge distances from the core
+    core = core_box(design, settings)
+    edge = (float(settings["spare_edge_x"]) * units, float(settings["spare_edge_y"]) * units)
+    pitch = ((core[2] - core[0] - 2 * edge[0]) / (columns - 1), (core[3] - core[1] - 2 * edge[1]) / (rows - 1))
+    search = float(settings["spare_search"]) * units
+    far = []
+    for cluster, content in sorted(clusters.items()):
+        found = re.match(r"x(\d\d)y(\d\d)$", cluster)
+        point = (core[0] + edge[0] + int(found.group(1)) * pitch[0], core[1] + edge[1] + int(found.group(2)) * pitch[1])
+        box = content["box"]
+        middle = centre(box) if box else None
+        if middle is None or abs(middle[0] - point[0]) > search + (box[2] - box[0]) / 2 \
+                or abs(middle[1] - point[1]) > search:
+            far.append(cluster)
+    result.check(not far, "spare clusters at their grid points",
+                 f"pitch {pitch[0] / units:.2f} x {pitch[1] / units:.2f} um, within {search / units:.1f} um"
+                 + (", off: " + listed(far) if far else ""))
+
+    # connections
+    def from_port(net, port):
+        source, inversions = wiring.source_port(net, strict=True)
+        return source == port and inversions % 2 == 0
+
+    tie_nets = {net for net in nets if (wiring.driver_master(net) or "").startswith(("TIEHI", "TIELO"))}
+    inputs, ties, gates, flops, outputs = [], [], [], [], []
+    for cluster, content in sorted(clusters.items()):
+        cells = content["cells"]
+        # a cluster short of a cell has failed the mix already
+        if any(cell not in cells for cell in mix):
+            continue
+        prefix = f"spare_{cluster}"
+        low, high = f"{prefix}_low", f"{prefix}_high"
+        expected = {low: {(cells["tielo"], "L")}, high: {(cells["tiehi"], "H")}}
+        for cell, inst in sorted(cells.items()):
+            pins = directions.get(components[inst]["master"], {})
+            if cell == "gate":
+                wanted = {"ENA": low}
+            elif cell in SPARE_FLOPS:
+                wanted = {"D": low}
+            elif cell in SPARE_TIES:
+                wanted = {}
+            else:
+                wanted = {pin: high if cell in SPARE_HIGH else low for pin, way in pins.items() if way == "INPUT"}
+                outputs += [f"{inst}/{pin}" for pin, way in pins.items()
+                            if way == "OUTPUT" and net_of.get((inst, pin)) is not None]
+            for pin, net in wanted.items():
+                expected[net].add((inst, pin))
+                if net_of.get((inst, pin)) != net:
+                    inputs.append(f"{inst}/{pin} on {net_of.get((inst, pin))}")
+        for net, members in expected.items():
+            if set(nets.get(net, [])) != members or len(nets.get(net, [])) != len(members):
+                ties.append(net)
+
+        gate = cells["gate"]
+        clock = net_of.get((gate, "CLK"))
+        if clock is None or clock in tie_nets or not from_port(clock, "clk"):
+            gates.append(f"{gate}/CLK on {clock}")
+        if not from_port(net_of.get((gate, "SE")), "scan_en"):
+            gates.append(f"{gate}/SE on {net_of.get((gate, 'SE'))}")
+        if net_of.get((gate, "GCLK")) is not None:
+            gates.append(f"{gate}/GCLK on {net_of.get((gate, 'GCLK'))}")
+        for cell in SPARE_FLOPS:
+            flop = cells[cell]
+            clock = net_of.get((flop, "CLK"))
+            if clock is None or clock in tie_nets or not from_port(clock, "clk"):
+                flops.append(f"{flop}/CLK on {clock}")
+            if not from_port(net_of.get((flop, "SE")), "scan_en"):
+                flops.append(f"{flop}/SE on {net_of.get((flop, 'SE'))}")
+            if flop not in chained or net_of.get((flop, "SI")) is None or net_of.get((flop, "QN")) is None:
+                flops.append(f"{flop} off the scan chains")
+    result.check(not inputs, "spare inputs on their own cluster's tie nets",
+                 "NAND2 and AOI22 high, the rest, clock gate enables and flop data low"
+                 + (", " + listed(inputs) if inputs else ""))
+    result.check(not ties, "spare tie nets hold their own tie cell and cluster's inputs alone", listed(ties))
+    result.check(not gates, "spare clock gates on clk and scan_en, with their outputs open", listed(gates))
+    result.check(not flops, "spare flops on clk, on scan_en and on the scan chains", listed(flops))
+    result.check(not outputs, "spare logic outputs open", listed(outputs))
+
+    # unit regions
+    regions = unit_regions(design, settings, sizes, classes)
+    counts = Counter()
+    for content in clusters.values():
+        if content["box"]:
+            counts[region_of(regions, centre(content["box"]))] += 1
+    print("      spare clusters by unit region, each in the region of its centre: "
+          + ", ".join(f"{region_title(name)} {counts[name]}" for name, _ in regions))
+    for name, _ in regions:
+        if re.match(r"(lane\d+|pll\d+|registers|input)$", name):
+            title = region_title(name)
+            where = f"the region of {title}" if re.match(r"(lane|pll)", name) else f"the {title}"
+            result.check(counts[name] > 0, f"spare clusters in {where}", str(counts[name]))
+    prefix = settings.get("hier_prefix", "") + "u_sched."
+    scheduler = [cell_box(c, sizes, units) for n, c in components.items()
+                 if n.startswith(prefix) and c["place"] and c["master"] in sizes]
+    if scheduler:
+        area = (min(b[0] for b in scheduler), min(b[1] for b in scheduler),
+                max(b[2] for b in scheduler), max(b[3] for b in scheduler))
+        inner = sum(1 for content in clusters.values() if content["box"] and inside(centre(content["box"]), area))
+        result.check(inner > 0, "spare clusters in the scheduler's area",
+                     f"{inner} in ({area[0] / units:.1f}, {area[1] / units:.1f}) to ({area[2] / units:.1f}, "
+                     f"{area[3] / units:.1f}) um, the outline of its {len(scheduler)} cells")
+    else:
+        result.check(False, "spare clusters in the scheduler's area", f"no placed cell named {prefix}*")
+
+    # reach
+    limit = float(settings["spare_reach_max"])
+    spare_set = set(spares)
+    points = [(*centre(cell_box(c, sizes, units)), n) for n, c in components.items()
+              if n not in spare_set and flavour(c["master"]) and c["place"] and c["master"] in sizes]
+    targets = [(*centre(content["box"]), cluster) for cluster, content in clusters.items() if content["box"]]
+    if points and targets:
+        distance, point, target = farthest(points, targets, 5 * units)
+        result.check(distance / units <= limit, "spare reach",
+                     f"{distance / units:.1f} um from {point[2]} at ({point[0] / units:.1f}, {point[1] / units:.1f}) "
+                     f"to cluster {target[2]}, the most over {len(points)} logic cells (at most {limit:.1f} um)")
+    else:
+        result.check(False, "spare reach", "no logic cells or no clusters")
+
+    # summary
+    logic = sum(1 for c in components.values() if flavour(c["master"]))
+    area = sum(sizes[components[n]["master"]][0] * sizes[components[n]["master"]][1] for n in spares
+               if components[n]["master"] in sizes)
+    fast = sum(1 for n in spares if flavour(components[n]["master"]) == "SLVT")
+    print(f"      spares: {len(clusters)} clusters, {len(spares)} cells, {area:.1f} um2, "
+          f"{100 * len(spares) / max(logic, 1):.2f}% of {logic} logic cells, "
+          f"{fast} SLVT ({100 * fast / max(len(spares), 1):.1f}% of the spares)")
 
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN", "rd_out", "rdata_out"}

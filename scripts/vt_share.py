@@ -10,6 +10,15 @@ FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 CELL = re.compile(r"^\w+_ASAP7_75t_(SL|L|R)$")
 # fillers, decaps and taps hold no logic and are left out of the count
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+COUNTED = "every kit standard cell but fillers, decaps and taps, spare and tie cells included"
+
+
+def flavour(master):
+    """SLVT, LVT or RVT for a cell of the count, None for a physical cell or one from outside the kit."""
+    match = CELL.match(master)
+    if match is None or PHYSICAL.match(master):
+        return None
+    return FLAVOURS[match.group(1)]
 
 
 def def_masters(path):
@@ -45,17 +54,18 @@ def main():
     masters = def_masters(args.design) if args.design.endswith(".def") else verilog_masters(args.design)
     counts = collections.Counter()
     for master in masters:
-        match = CELL.match(master)
-        if match and not PHYSICAL.match(master):
-            counts[FLAVOURS[match.group(1)]] += 1
+        kind = flavour(master)
+        if kind:
+            counts[kind] += 1
 
     total = sum(counts.values())
     if total == 0:
         sys.exit(f"{args.design}: no kit logic cells found")
     print(f"{'flavour':<8} {'cells':>8} {'share':>7}")
-    for flavour in FLAVOURS.values():
-        print(f"{flavour:<8} {counts[flavour]:>8} {100 * counts[flavour] / total:>6.1f}%")
+    for name in FLAVOURS.values():
+        print(f"{name:<8} {counts[name]:>8} {100 * counts[name] / total:>6.1f}%")
     print(f"{'total':<8} {total:>8}")
+    print(f"counted: {COUNTED}")
 
     share = 100 * counts["SLVT"] / total
     if share > args.limit:

@@ -2,9 +2,14 @@ include = "signoff/amberjack_meq.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
 
+# a trial judges another layout with -D layout_def=PATH
+[vars]
+layout_def = "build/final/amberjack_meq.def"
+
 [files]
-synth = "build/flow/synth/amberjack_meq.v"
-def = "build/final/amberjack_meq.def"
+# the synthesized netlist with the spare cells, as the floorplan stage writes it
+synth = "build/flow/2_floorplan.v"
+def = "$layout_def"
 gds = "build/final/amberjack_meq.gds"
 
 [[mode]]
@@ -51,3 +56,16 @@ reason = "the port answers only OKAY and SLVERR, so the low response bit is alwa
 
 [power]
 workload = "test=workload"
+
+# the committed hand-off views equal those of the layout just built
+[[rebuilt]]
+committed = "views/amberjack_meq.lef"
+built = "build/backend/views/amberjack_meq.lef"
+
+[[rebuilt]]
+committed = "views/amberjack_meq.ss.lib"
+built = "build/backend/views/amberjack_meq.ss.lib"
+
+[[rebuilt]]
+committed = "views/amberjack_meq.ff.lib"
+built = "build/backend/views/amberjack_meq.ff.lib"

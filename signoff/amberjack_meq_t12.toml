@@ -2,9 +2,14 @@ include = "signoff/amberjack_meq_t12.limits.toml"
 design = "designs/amberjack_meq_t12.json"
 related_clocks = [["clk", "aclk"]]
 
+# a trial judges another layout with -D layout_def=PATH
+[vars]
+layout_def = "build/amberjack_meq_t12/final/amberjack_meq_t12.def"
+
 [files]
-synth = "build/amberjack_meq_t12/flow/synth/amberjack_meq_t12.v"
-def = "build/amberjack_meq_t12/final/amberjack_meq_t12.def"
+# the synthesized netlist with the spare cells, as the floorplan stage writes it
+synth = "build/amberjack_meq_t12/flow/2_floorplan.v"
+def = "$layout_def"
 gds = "build/amberjack_meq_t12/final/amberjack_meq_t12.gds"
 
 [[mode]]
@@ -51,3 +56,16 @@ reason = "the port answers only OKAY and SLVERR, so the low response bit is alwa
 
 [power]
 workload = "test=workload"
+
+# the committed hand-off views equal those of the layout just built
+[[rebuilt]]
+committed = "views/amberjack_meq_t12.lef"
+built = "build/amberjack_meq_t12/backend/views/amberjack_meq_t12.lef"
+
+[[rebuilt]]
+committed = "views/amberjack_meq_t12.ss.lib"
+built = "build/amberjack_meq_t12/backend/views/amberjack_meq_t12.ss.lib"
+
+[[rebuilt]]
+committed = "views/amberjack_meq_t12.ff.lib"
+built = "build/amberjack_meq_t12/backend/views/amberjack_meq_t12.ff.lib"
