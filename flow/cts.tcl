@@ -102,10 +102,26 @@ proc inst_center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# only leaves with no clock gate above them: on a gated leaf a spare flop would take the gate's
+# enable, which sign-off's equivalence found on 148 of 160 spare flops (run 013)
+proc ungated_leaf {net} {
+    while {1} {
+        if {[llength [$net getBTerms]]} { return 1 }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+}
 set leaves {}
+set ungated {}
 foreach pin [register_clock_pins clk] {
     set inst [sta::sta_to_db_inst [get_property $pin instance]]
-    lappend leaves [list {*}[inst_center $inst] [[$inst findITerm CLK] getNet]]
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $ungated [$net getName]]} { dict set ungated [$net getName] [ungated_leaf $net] }
+    if {[dict get $ungated [$net getName]]} { lappend leaves [list {*}[inst_center $inst] $net] }
 }
 foreach sink $spare_sinks {
     lassign [inst_center $sink] x y
@@ -120,7 +136,7 @@ foreach sink $spare_sinks {
     }
     [$sink findITerm CLK] connect $best
 }
-puts "spare clock pins hung on their nearest leaves: [llength $spare_sinks]"
+puts "spare clock pins hung on their nearest ungated leaves: [llength $spare_sinks], [llength $leaves] flip-flops on such leaves"
 estimate_parasitics -placement
 
 # aclk against clk

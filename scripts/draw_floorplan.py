@@ -5,7 +5,8 @@ the reserved M7 bands and the pins; power straps and wires are left out.
 The unit of a cell follows its instance name; a cell that synthesis or the layout tools named
 (gates, buffers, hold cells) takes the unit that most of its neighbours on shared nets of up to
 32 pins belong to, over up to eight rounds, as the floorplan script does; what is left, the clock
-tree among it, is drawn in grey; fillers and taps are not drawn.
+tree among it, is drawn in grey; spare cells are drawn in black; fillers, decaps and taps are not
+drawn.
 Run with a Python that has the klayout module.
 """
 
@@ -155,6 +156,7 @@ def main():
     top.shapes(layer(0)).insert(box(*die))
     counted = {name: 0 for name, _, _ in units}
     counted["other"] = 0
+    counted["spares"] = 0
     missing = set()
     for name, master, x, y, orient in comps:
         if SKIP.match(master):
@@ -167,6 +169,10 @@ def main():
             width, height = height, width
         if classes.get(master) == "BLOCK":
             top.shapes(layer(1)).insert(box(x, y, x + width, y + height))
+            continue
+        if name.startswith("spare_"):
+            counted["spares"] += 1
+            top.shapes(layer(8)).insert(box(x, y, x + width, y + height))
             continue
         unit = unit_of.get(name)
         target = layer(10 + unit) if unit is not None else layer(9)
@@ -198,6 +204,7 @@ def main():
     style(9, OTHER, 0)
     for offset, (_, _, colour) in enumerate(units):
         style(10 + offset, colour, 0)
+    style(8, 0x000000, 0, width=2)
     style(2, 0x1F3A93, 5, frame=0x1F3A93, transparent=True)
     style(1, 0x2C3E50, 0, frame=0x000000, width=2)
     style(0, 0xFFFFFF, 1, frame=0x000000, width=2)
