@@ -137,6 +137,7 @@ early: $(FLOW_DIR)/5_place.def
 
 include tools/backend.mk
 include tools/checks.mk
+include tools/mutant_proofs.mk
 
 .PHONY: macro-views vectors route-check ci ci-function ci-level side-by-side level-dir signoff signoff-level layout \
     final-floorplan layout-picture handoff-views decap-trial spare-table spare-tables
