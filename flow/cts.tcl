@@ -65,16 +65,17 @@ set scan_buffers [scan_enable_buffers]
 foreach cell $scan_buffers { set_dont_touch $cell }
 puts "scan_en tree: [llength $scan_buffers] buffers kept at their sizes"
 
-# spare clock pins
-# the tree leaves the spare flops and clock gates out of its balancing, and each hangs on the leaf of
-# its nearest flip-flop once the tree stands; with the 80 gates of amberjack_meq in the balancing,
-# setup after the repair of this stage fell from -2.1 ps to -9.3 ps (run 013)
+# spare clock gates
+# the tree leaves the spare clock gates out of its balancing, and each hangs on the leaf of its
+# nearest flip-flop once the tree stands; with the 80 gates of amberjack_meq in the balancing, setup
+# after the repair of this stage fell from -2.1 ps to -9.3 ps (run 013); the spare flops are sinks
+# of the tree like any other flop, since hung on far leaves they gave 186 ps of clock slew (run 013)
 set block [ord::get_db_block]
-set spare_sinks {}
+set spare_gates {}
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && [regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
+    if {[string match spare_*_gate [$inst getName]]} {
         [$inst findITerm CLK] disconnect
-        lappend spare_sinks $inst
+        lappend spare_gates $inst
     }
 }
 
@@ -102,29 +103,13 @@ proc inst_center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-# only leaves with no clock gate above them: on a gated leaf a spare flop would take the gate's
-# enable, which sign-off's equivalence found on 148 of 160 spare flops (run 013)
-proc ungated_leaf {net} {
-    while {1} {
-        if {[llength [$net getBTerms]]} { return 1 }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} { return 0 }
-        set net [[$driver findITerm A] getNet]
-    }
-}
 set leaves {}
-set ungated {}
 foreach pin [register_clock_pins clk] {
     set inst [sta::sta_to_db_inst [get_property $pin instance]]
-    set net [[$inst findITerm CLK] getNet]
-    if {![dict exists $ungated [$net getName]]} { dict set ungated [$net getName] [ungated_leaf $net] }
-    if {[dict get $ungated [$net getName]]} { lappend leaves [list {*}[inst_center $inst] $net] }
+    lappend leaves [list {*}[inst_center $inst] [[$inst findITerm CLK] getNet]]
 }
-foreach sink $spare_sinks {
-    lassign [inst_center $sink] x y
+foreach gate $spare_gates {
+    lassign [inst_center $gate] x y
     set best ""
     set nearest 1e30
     foreach leaf $leaves {
@@ -134,9 +119,9 @@ foreach sink $spare_sinks {
             set best [lindex $leaf 2]
         }
     }
-    [$sink findITerm CLK] connect $best
+    [$gate findITerm CLK] connect $best
 }
-puts "spare clock pins hung on their nearest ungated leaves: [llength $spare_sinks], [llength $leaves] flip-flops on such leaves"
+puts "spare clock gates hung on their nearest leaves: [llength $spare_gates]"
 estimate_parasitics -placement
 
 # aclk against clk
