@@ -133,3 +133,85 @@ every ``TAPS``, tap memory ports never see a read and a write of one word in
 a cycle, the phase loop closes with 7 cycles to spare, ``sym_valid`` is
 presented once per held symbol, and the outline, pin counts, port and scan
 budgets.
+
+Release 1.2
+-----------
+
+The work order for spare cells, decap and committed abstract views on both
+levels was reviewed by reading, with the statement of work, the plan and
+the released project, before the work began. Findings E1 to E5 and the test
+or run that covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 25 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Spare flip-flops with a tied clock are unclocked register pins to
+       the timer, about 190 a level, and the constrained check fails on
+       them only after routing.
+     - high
+     - The review's fix put each cluster's flip-flops behind a spare clock
+       gate on ``clk`` with its enable tied low and its test enable on
+       ``scan_en``. Sign-off then found the flip-flops unclocked in both
+       modes and the scan inputs after them unconstrained (run 013), so the
+       spare flip-flops are sinks of the tree on ``clk``, and the gate
+       stands beside them with its output open.
+     - ``--early`` on a trial placement and the full constrained, clocks and
+       slack checks on the first routed layout (failed, run 013); the same
+       checks in ``make signoff`` of both levels on the layouts with the
+       flip-flops on ``clk`` (run 013).
+   * - E2
+     - Either kind of spare flip-flop breaks scan: plain ones break the rule
+       that only synchronizer stages are plain, and scan ones with a tied
+       clock stop the chain stage and stay off the chains.
+     - high
+     - Spares are scan flip-flops on ``clk`` (E1), stitched into the
+       chains with D tied.
+     - The floorplan check on the finished layouts (spare flip-flops on
+       ``clk``, ``scan_en`` and the chains), ``make scan-sim`` with the chain
+       lengths of the scan table (run 013).
+   * - E3
+     - Decaps after the clock tree take the space that later hold and port
+       repair needs, and the ECO stage locks every placed cell, so new
+       cells land away from their endpoints. Global-route overflow does not
+       see decaps.
+     - medium
+     - Decaps go in after the repair on global routes, before detailed
+       routing, with free sites kept beside every flip-flop, clock gate and
+       memory; the share is chosen from the ECO stage's displacement of new
+       cells and its hold slack.
+     - Run 013, section Decap share: the ECO stage's distance of new
+       cells from their nets and its hold slack at no decap, half and all of
+       the free area, and sign-off's slack with and without decap.
+   * - E4
+     - A metal-only fix cannot resize, swap threshold or add a hold cell,
+       and with the lane paths' margins an all-LVT cluster with no hold
+       cell 40 um away cannot close a fix on a lane path.
+     - medium
+     - Cluster pitch set from a fix's reach; half of each cluster's logic
+       cells SLVT, counted in the 32% share; a hold buffer in every
+       cluster.
+     - The floorplan check's spare rules (grid, mix, ties, regions and
+       reach, 18.7 and 16.9 um), the spare tables ``doc/spares_*.rst`` and
+       the SLVT share with the spares counted (run 013).
+   * - E5
+     - The hand-off netlist leaves out fillers and taps but not decaps,
+       which have no Liberty model, so the chip's flat timing would meet an
+       unlinked instance for every decap.
+     - low
+     - The views stage leaves out decaps as well.
+     - ``make views-check`` on the layouts with decap (run 013); the
+       integration notes say what the netlist leaves out.
+
+The same reading found sound: the structure check's rules for open spare
+outputs, the tie cells' fanout, decap before routing, the rebuilt check's
+tolerance, the outline, pins, goals and M7 bands, the static IR margin,
+spare pins as constants in the workload's activity, and the tap rules. It
+also found that the project's three SLVT counters counted different cells;
+the share script and the floorplan check now count the same cells.

@@ -25,11 +25,11 @@ memories.
 .. image:: placement.png
    :width: 600
 
-The placement of run 007, coloured by unit: input and sample memories
-(blue, west), the ten lanes (two shades of orange, five rows of two around
-the tap memories), the sum tree (green strip), the phase trackers (purple,
-east) with the output registers (red), and the AXI engine with the
-register file (teal strip, south). Cells that synthesis named take the unit
+The placement of run 013, coloured by unit, with the spare clusters in
+black: input and sample memories (blue, west), the ten lanes (two shades of
+orange, five rows of two around the tap memories), the sum tree (green
+strip), the phase trackers (purple, east) with the output registers (red),
+and the AXI engine with the register file (teal strip, south). Cells that synthesis named take the unit
 of most of their neighbours; the few left are grey. The hatched stripes are
 the reserved M7 bands.
 
@@ -193,8 +193,9 @@ Scan
 
 Every flip-flop but the first two stages of each reset synchronizer is
 swapped to the kit's scan flip-flop after the floorplan and stitched by
-location after a first global placement into eight chains: seven of 1,529
-or 1,530 flip-flops on ``clk`` and one of 66 on ``aclk``. Once the clock
+location after a first global placement into eight chains: seven of 1,552
+or 1,553 flip-flops on ``clk``, the spare flip-flops among them, and one of 66
+on ``aclk`` (run 013). Once the clock
 tree is built, the chains are stitched again leaf by leaf, with the same
 lengths: the leaves of a chain follow each other in a snake by their
 centroid, and the flops of a leaf in a snake of two-row bands. A chain then
@@ -203,6 +204,178 @@ hold cells only where they step to a later leaf. ``scan_out`` is ANDed
 with ``scan_en``, so it is 0 in functional mode. The chain order, with the
 inversion at each flip-flop, is written beside the routed layout for the
 scan shift simulation and the floorplan check.
+
+Spare cells
+-----------
+
+Both levels carry spare cells from release 1.2 on, so that a late
+functional fix can be made in the metal layers alone. The spares are kit
+cells in clusters of 15 on a regular grid over the whole core. They join
+the netlist at the floorplan stage and are placed and fixed after the scan
+swap, before global placement, so the placer works round them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - kit cell
+     - inputs
+   * - ``inv_small``, ``inv_large``
+     - ``INVx1`` LVT, ``INVx4`` SLVT
+     - low
+   * - ``buf_small``, ``buf_large``
+     - ``BUFx2`` LVT, ``BUFx4f`` SLVT
+     - low
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1`` SLVT, ``NOR2x1`` LVT
+     - high, low
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1`` SLVT, ``OAI22x1`` LVT
+     - high, low
+   * - ``xor2``
+     - ``XOR2x1`` SLVT
+     - low
+   * - ``hold``
+     - ``HB1xp67`` LVT, the flow's hold cell
+     - low
+   * - ``flop0``, ``flop1``
+     - ``SDFHx1`` LVT
+     - D low, SE on ``scan_en``, CLK on ``clk``
+   * - ``gate``
+     - ``ICGx2`` LVT
+     - CLK on ``clk``, ENA low, SE on ``scan_en``, output open
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - none
+
+Every spare input is tied through the cluster's own tie cells (nets
+``spare_<cluster>_low`` and ``spare_<cluster>_high``), and every spare
+output is open. A cluster takes two rows, the ten logic cells in the lower
+one and the flip-flops, their clock gate and the ties in the upper one,
+4.05 x 0.54 um. Half of the logic cells are SLVT, so that a fix on a lane
+path can meet its timing without a resize, which a metal-only change
+cannot make. Cells are named ``spare_<cluster>_<cell>``, and a cluster
+``x<column>y<row>`` counts its column from the west and its row from the
+south.
+
+The spare flip-flops are scan flip-flops on ``clk``, with their D tied low,
+stitched into the chains like every other scan flip-flop, so they are
+clocked registers to the timer in both modes. The plan put them behind the
+cluster's clock gate, with its enable tied low and its test enable on
+``scan_en``, so that they would draw no clock power in functional mode. On
+the first routed layout with spares (run 013) sign-off's constrained check
+then failed in both modes: the timer holds a gate whose inputs are constant
+closed in functional mode, and passes no rising edge through a gate whose
+test enable is held at 1 in shift mode, so the spare flip-flops were
+unclocked and the 79 scan inputs after them unconstrained. The flip-flops
+therefore take ``clk`` itself, and the clock gate stands beside them with
+its output open, for a fix that needs a gated register. The 160 spare
+flip-flops of ``amberjack_meq`` and 180 of the derivative draw clock power
+in functional mode (run 013 gives the power). The spare flip-flops are sinks of the
+clock tree like every other flip-flop, and the tree builder gives them
+leaves of their own with no clock gate above them. The spare clock gates are
+left out of the tree's balancing and each hangs on the leaf of its nearest
+flip-flop once the tree stands. With the 80 gates of ``amberjack_meq`` in
+the tree's balancing, the worst setup slack after the tree stage's repair
+was -9.3 ps at the flow's own timer, against -2.1 ps with the gates hung on
+the leaves afterwards. Hung on the nearest leaf with no gate above it, the
+spare flip-flops gave sign-off 186 ps of clock slew and a port register
+89 ps of skew, since few such leaves exist (run 013).
+
+Pitch and reach
+~~~~~~~~~~~~~~~
+
+A fix through a spare at a Manhattan distance d from the cells it joins
+adds about 2d of wire, 0.35 fF per um of d, and at SS an SLVT inverter of
+size 1 takes about 4.3 ps per fF and a buffer of size 2 about 2.2 ps (the
+kit's tables at 20 ps input slew). At 20 um such a fix pays 7 fF, about
+15 ps through a buffer, which is about all that a lane path can give, so
+the grid is set to keep every logic cell within 20 um of a cluster. The
+grid has 10 columns and 8 rows on ``amberjack_meq`` and 10 by 9 on the
+derivative, with the outer columns and rows half a band inside the core's
+edge: the first column stands in the input band (3.3 um from the west
+edge) and the first row in the register strip (1.62 um from the south
+edge). A grid point on a memory or a tap takes the nearest free place of
+two rows within 12 um, and no cluster straddles the edge of a fenced
+region. The floorplan check holds the layout to the grid, the mix, the
+ties and the reach, and requires a cluster in every lane region and
+tracker region, the register strip, the input band and the area of the
+scheduler's cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``amberjack_meq``
+     - ``amberjack_meq_t12``
+   * - grid, pitch
+     - 10 x 8, 18.17 x 15.74 um
+     - 10 x 9, 19.25 x 14.58 um
+   * - clusters, cells
+     - 80, 1,200
+     - 90, 1,350
+   * - spare area
+     - 169.1 um2
+     - 190.3 um2
+   * - share of the logic cells
+     - 1.37% of 87,580 (run 013)
+     - 1.39% of 96,994 (run 013)
+   * - SLVT cells among the spares
+     - 400
+     - 450
+   * - reach, largest distance of a logic cell to a cluster
+     - 18.7 um (run 013)
+     - 16.9 um (run 013)
+
+The share counts the logic cells of the finished layout (every kit cell but
+fillers, decaps and taps). The tables of every cluster with its place and
+unit region are written from the finished layout by ``make spare-tables``
+into ``doc/spares_amberjack_meq.rst`` and ``doc/spares_amberjack_meq_t12.rst``.
+
+Decap
+-----
+
+Kit decap cells carry metal 1 of their own and no signal pin, so they go in
+after the repair on global routes and before detailed routing, on free
+sites. Sites within four sites of every flip-flop and clock gate, and
+strips 3 um wide beside every memory, stay free for the ECO stage's sizing
+and hold cells. The free gaps are filled in order of their nearness to a
+clock-tree buffer, in 5 um steps, with those of the lane array one step
+ahead, the widest decap cell first, up to the decap share of the free
+area. After routing, plain fillers fill the rest.
+
+The ECO stage places its new cells with every other cell locked, so their
+distance from the cells on their nets and the ECO's hold slack show whether
+the decaps took the room it needs. Routed from one tree stage of
+``amberjack_meq`` with no decap, half the free area and all of it (70.1%
+of the free area once the kept sites are left out), the ECO placed 544, 542
+and 541 new cells at 2.68, 2.90 and 2.92 um from their nets' cells on
+average, 65, 65 and 63 of them over 5 um, and ended at +8.0 ps of hold at FF
+each time; sign-off read the same setup and hold with no decap and with
+half (run 013). Since the kept sites leave the ECO its room at any share,
+the share is set at half of the free area, which leaves the other half to
+a later ECO that places cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``amberjack_meq``
+     - ``amberjack_meq_t12``
+   * - decap cells
+     - 15,571
+     - 17,417
+   * - decap area
+     - 2,020.4 um2
+     - 2,284.9 um2
+   * - share of the free area
+     - 49.8% of 4,060.2 um2
+     - 50.1% of 4,559.1 um2
+
+The figures are those of the finished layouts of commit 249e1b2 (run 013),
+from the tables that ``make spare-tables`` writes, which give them by unit
+region too. The free area is the core less the memories with their halos
+and less every cell but fillers and decaps.
 
 Derivative amberjack_meq_t12
 ----------------------------
@@ -229,7 +402,7 @@ memories.
 .. image:: placement_t12.png
    :width: 600
 
-The placement of run 011, coloured as above: twelve lanes in six rows of
+The placement of run 013, coloured as above: twelve lanes in six rows of
 two.
 
 Lane array
@@ -347,5 +520,5 @@ memory clocks arrive from 57.0 ps before to 3.2 ps after the registers'
 mean at SS, the earliest those of the moved gates. The symbol enable
 reaches 287 clock gate enables, 135 register inputs and one port.
 
-The eight scan chains are seven of 1,736 or 1,737 flip-flops on ``clk``
-and one of 66 on ``aclk``.
+The eight scan chains are seven of 1,761 or 1,762 flip-flops on ``clk``,
+16 to 36 of them spares, and one of 66 on ``aclk`` (run 013).

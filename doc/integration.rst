@@ -38,7 +38,7 @@ with one corner loaded, so the fast view carries fast delays.
      - ``amberjack_meq.lef``
      - all
      - ``views``
-   * - gate netlist, without fillers and taps
+   * - gate netlist, without fillers, decaps and taps
      - ``amberjack_meq.v``
      - all
      - ``views``
@@ -245,7 +245,8 @@ Test
 
 The block has eight scan chains of the kit's scan flip-flop, with
 ``scan_en`` as their shift enable. Every flip-flop is on a chain except the
-first two stages of each reset synchronizer.
+first two stages of each reset synchronizer, the 160 spare flip-flops
+included (15 to 33 a chain on ``clk``, run 013).
 
 .. list-table::
    :header-rows: 1
@@ -254,14 +255,14 @@ first two stages of each reset synchronizer.
      - clock
      - flip-flops
      - output
-   * - 0, 1, 2, 4, 5
+   * - 0 to 5
      - ``clk``
-     - 1,529
-     - inverted
-   * - 3, 6
-     - ``clk``
-     - 1,530
+     - 1,552
      - true
+   * - 6
+     - ``clk``
+     - 1,553
+     - inverted
    * - 7
      - ``aclk``
      - 66
@@ -273,6 +274,43 @@ gate. Each ``scan_out`` is the last flip-flop ANDed with ``scan_en``, so it
 is 0 in functional mode. The chain order, with the inversion at each
 flip-flop, is written by the flow to ``build/backend/scan_chains.tsv``.
 The memories have no scan collar and no built-in self-test.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+Both levels carry spare clusters on a grid over the core (Floorplan, power
+and clocks, section Spare cells), so that a late functional fix can be made
+in the metal layers alone, with every cell of the base layers, fill
+included, in its place. Each cluster has inverters and buffers of two
+sizes, a NAND2, a NOR2, an AOI22, an OAI22, an XOR2, a hold buffer, two
+scan flip-flops on ``clk``, a clock gate with its output open, half of the
+logic cells SLVT, and one tie-high and one tie-low cell.
+
+A fix changes only connections:
+
+- A spare gate is taken by moving its inputs from the cluster's tie net
+  (``spare_<cluster>_low`` or ``spare_<cluster>_high``) to the signals of
+  the fix and connecting its open output to the loads.
+- A spare flip-flop takes its D from the fix's logic instead of
+  ``spare_<cluster>_low``. It is clocked by ``clk`` from a leaf of the tree
+  with no clock gate above it. A gated register is made by moving its CLK to the GCLK pin of
+  ``spare_<cluster>_gate``, whose CLK is on the tree and whose test enable
+  is on ``scan_en``, and by moving the gate's ENA from the low tie net to
+  the enable of the fix (or to ``spare_<cluster>_high``). The flip-flop has
+  only the inverted output QN, which already drives the next flip-flop's
+  SI on its chain. That connection stays, so the chains keep their order
+  and length, and a used spare shifts and captures like any other scan
+  flip-flop. The test patterns must be generated again for the changed
+  logic.
+- A hold buffer of the kind the flow uses is in every cluster, since a
+  metal-only fix cannot add one.
+
+The next revision signs off such a fix with the sign-off command's frozen
+check, keeping the base layers. The spare cells are in the hand-off netlist,
+which leaves out fillers, decaps and taps. The tables of each level's
+clusters, with their names, places, unit regions and cells, are written from
+the finished layout by ``make spare-tables``: ``doc/spares_amberjack_meq.rst``
+and ``doc/spares_amberjack_meq_t12.rst``.
 
 Derivative amberjack_meq_t12
 ----------------------------
@@ -333,8 +371,8 @@ differ are below, from run 011 unless a row names another run.
      - +9.7 ps, +6.3 ps (run 007)
      - +13.3 ps, +6.4 ps
    * - scan chains
-     - seven on ``clk`` of 1,529 or 1,530 flip-flops, one on ``aclk`` of 66
-     - seven on ``clk`` of 1,736 or 1,737 flip-flops, one on ``aclk`` of 66
+     - seven on ``clk`` of 1,552 or 1,553 flip-flops, one on ``aclk`` of 66
+     - seven on ``clk`` of 1,761 or 1,762 flip-flops, one on ``aclk`` of 66
 
 The derivative's reserved M7 bands, in um from the die's west edge in
 orientation N (in FN and S a band from ``x0`` to ``x1`` lies from
@@ -377,15 +415,15 @@ orientation N (in FN and S a band from ``x0`` to ``x1`` lies from
      - 171.392
      - 177.504
 
-The derivative's timing models agree with the block within 1.0 ps on 19
-of the 20 ports that ``make views-check`` times. At ``s_axi_rready`` the SS
-model's setup check is 3.6 ps more pessimistic than the block (+515.2
-against +518.8 ps of slack), over the check's 3.0 ps bound, so the check
-fails for this level. The input reaches 30 registers, and the model's single
-check lies between the block's worst register (+518.8 ps) and the port's
-latest arrival taken against its earliest required time over all 30
-(+514.0 ps). The model errs on the safe side there, and a chip timed with it
-reads that port up to 3.6 ps short of the block.
+The timing models agree with the block within 0.7 ps (``amberjack_meq``)
+and 1.1 ps (the derivative) on all 20 ports that ``make views-check``
+times, at SS and FF (run 013). Release 1.1's SS model of the derivative
+was 3.6 ps more pessimistic than the block at ``s_axi_rready``, because two
+gates of the block read the nets of the output ports ``s_axi_rvalid`` and
+``s_axi_bvalid`` and the model times the block with every output at its
+full load. Every gate that reads an output
+port's net now reads it through a buffer of its own, and the two agree to
+0.0 ps at that port.
 
 The derivative's memory power is the statement of work's 2.5 mW for each of
 the twelve tap memories and 1.0 mW for each sample memory, 34 mW in all,

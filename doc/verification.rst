@@ -186,3 +186,18 @@ Not covered or not bit-exact
   (``make bench-taps``).
 - The sign-off bench allows twelve runs at most, and there are twelve, so
   these cases extend the two gap runs instead of forming a run of their own.
+
+Register file testbench
+-----------------------
+
+``tb/meq_regs_tb.sv`` tests the register file alone against the
+specification's register map and AXI4-Lite rules, with ``aclk`` at half
+``clk`` and rising edges aligned. It drives the symbol strobe on 7 cycles in
+8 until ``SYMBOLS`` passes 2^24 + 4,096, reads the counter exactly at every
+power of two and around bit 19, and checks ``EVENTS`` with saturation and
+byte clears, the reset values, writes to read-only registers, unused
+offsets and the response timing. It runs at the level's tap count with
+``make regs-bench`` (part of ``make ci``) in about 8 s, because the system
+testbench cannot reach 524,288 symbols within its time limit. It does not
+exercise the tap capture path, the save and restore handshake, or a reset
+during an access.

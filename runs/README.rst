@@ -132,6 +132,30 @@ one.
      - 0
      - 12,280, 13,665
      - 85,978, 95,416
+   * - 013
+     - 249e1b2
+     - 10 and 12
+     - layouts with spares and decap: ``make signoff`` of both levels, clock
+       check failed on both
+     - +15.5, +11.5
+     - 0
+     - +6.9, +5.4
+     - not read
+     - 0
+     - 12,445, 13,918
+     - 87,580, 96,994
+   * - 013
+     - b10e104
+     - 10 and 12
+     - spare flip-flops left to the tree builder: layouts, route, floorplan
+       and equivalence checks, sign-off slack and electrical
+     - +15.7, +14.1
+     - 0
+     - +6.4, +6.9
+     - not read
+     - not run
+     - not run
+     - not run
 
 Overflow is the global router's count of gcell edges over their full
 capacity after repair, and DRC is the router's and the sign-off deck's
