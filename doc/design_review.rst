@@ -137,9 +137,9 @@ budgets.
 Release 1.2
 -----------
 
-The work order for spare cells, decap and committed abstract views on both
-levels was reviewed by reading, with the statement of work, the plan and
-the released project, before the work began. Findings E1 to E5 and the test
+The plan's section on spare cells, decap and committed abstract views for
+both levels was reviewed by reading, with the statement of work and the
+released project, before the work began. Findings E1 to E5 and the test
 or run that covers each:
 
 .. list-table::

@@ -300,8 +300,10 @@ On the layouts of commit 249e1b2 ``make views-check`` passed on both levels:
 the models agree with the block within 0.7 ps (``amberjack_meq``) and
 1.1 ps (the derivative) on the 20 ports at SS and FF, 0.0 ps at
 ``s_axi_rready``, and the LEF matches the DEF. The LEF and both Liberty
-models of each level are committed in ``views/`` (9361e71) and sign-off's
-rebuilt check found them equal to those built (3 of 3).
+models of each level were committed in ``views/`` (9361e71) and sign-off's
+rebuilt check found them equal to those built (3 of 3). On the layouts of
+commit b10e104 the views check passed again (within 0.9 and 1.2 ps), and
+``views/`` now holds the views of those layouts.
 
 Mutant survivors
 ----------------
