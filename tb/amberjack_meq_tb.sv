@@ -525,7 +525,9 @@ module amberjack_meq_tb;
       fail($sformatf("sym_valid is %b in enabled cycle %0d (enable %b, traffic %b), expected %b", sym_valid,
                      now_cycle, now_enable, now_started, expected));
 
-    if (sym_valid === 1'b1)
+    // until outputs_known the synchronized core reset has not yet reached the output register
+    // (specification, section Resets), so a high sym_valid then is no symbol and is not counted
+    if (outputs_known && sym_valid === 1'b1)
       symbols_seen++;
 
     if (sym_valid === 1'b1 && expected) begin
