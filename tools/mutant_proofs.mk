@@ -20,6 +20,12 @@ mutant_lanes_taps10 := $(subst $() ,+,$(foreach lane,0 1 2 3 4 5 6 7 8 9,meq_lan
 mutant_units.amberjack_meq_meq_lane_133 := $(mutant_lanes_taps10) amberjack_meq_half_aclk:TAPS=10
 mutant_units.amberjack_meq_meq_lane_159 := $(mutant_lanes_taps10) amberjack_meq_half_aclk:TAPS=10
 mutant_units.amberjack_meq_meq_lane_162 := $(mutant_lanes_taps10) amberjack_meq_half_aclk:TAPS=10
+# the survivors of amberjack_meq as the sign-off mutation check names them, each in one instance;
+# meq_pll has no instance parameter in the clean RTL, so the first of them is proved at the level only
+mutant_units.amberjack_meq_meq_pll_86_pll1_gate5 := amberjack_meq_half_aclk:TAPS=10
+mutant_units.amberjack_meq_meq_lane_162_lane1 := meq_lane:TAPS=10,LANE=1 amberjack_meq_half_aclk:TAPS=10
+mutant_units.amberjack_meq_meq_lane_159_lane3_load2 := meq_lane:TAPS=10,LANE=3 amberjack_meq_half_aclk:TAPS=10
+mutant_units.amberjack_meq_meq_lane_133_lane8_gate1 := meq_lane:TAPS=10,LANE=8 amberjack_meq_half_aclk:TAPS=10
 
 # the control is killed by the testbench, so its proof must fail
 MUTANT_CONTROLS := amberjack_meq_t12_meq_regs_220
