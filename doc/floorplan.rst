@@ -363,16 +363,16 @@ a later ECO that places cells.
      - ``amberjack_meq``
      - ``amberjack_meq_t12``
    * - decap cells
-     - 15,571
-     - 17,417
+     - 15,060
+     - 17,235
    * - decap area
-     - 2,020.4 um2
-     - 2,284.9 um2
+     - 1,986.4 um2
+     - 2,288.4 um2
    * - share of the free area
-     - 49.8% of 4,060.2 um2
-     - 50.1% of 4,559.1 um2
+     - 49.8% of 3,987.4 um2
+     - 50.1% of 4,565.5 um2
 
-The figures are those of the finished layouts of commit 249e1b2 (run 013),
+The figures are those of the finished layouts of commit b10e104 (run 014),
 from the tables that ``make spare-tables`` writes, which give them by unit
 region too. The free area is the core less the memories with their halos
 and less every cell but fillers and decaps.

@@ -201,3 +201,30 @@ offsets and the response timing. It runs at the level's tap count with
 testbench cannot reach 524,288 symbols within its time limit. It does not
 exercise the tap capture path, the save and restore handshake, or a reset
 during an access.
+
+Power-up and the symbol count
+-----------------------------
+
+The specification's section Resets lets the core's outputs stay undefined
+until the synchronized core reset reaches them, which takes the two plain
+synchronizer stages and one more ``clk`` edge. The bench leaves the outputs
+unchecked for the first 12 cycles of power-up (``outputs_known``), but it
+counted every high ``sym_valid`` as a symbol from the first cycle and
+compared that count with ``SYMBOLS``.
+
+In the first whole sign-off of the layouts of commit b10e104 (run 014),
+the gate-level run of ``amberjack_meq``'s finished netlist from the second
+random start (initial values drawn with the simulator's seed 2) failed
+every test that reads ``SYMBOLS``, each one symbol short of the bench's
+count (``+test=registers``: 0x000000a0 against 0x000000a1). The other two
+random starts, the all-ones start and every run of the synthesized netlist
+passed. A copy of the bench that printed ``sym_valid`` while the outputs
+were not yet known, built on the same netlist with the sign-off's own
+compile command, showed it high in cycle 2 of power-up from that start and
+from no other. Which register powers up high follows from the netlist's
+structure, so earlier layouts did not show it. The bench now counts symbols
+only once the outputs are known (commit 3f18160); the same copy with that
+change passed ``+test=registers`` and ``+test=workload`` from that start.
+The check of ``SYMBOLS`` itself is unchanged, and the register file
+testbench still fails on a counter that is off (section Register file
+testbench).
