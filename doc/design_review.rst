@@ -163,9 +163,10 @@ or run that covers each:
        spare flip-flops are sinks of the tree on ``clk``, and the gate
        stands beside them with its output open.
      - ``--early`` on a trial placement and the full constrained, clocks and
-       slack checks on the first routed layout (failed, run 013); the same
-       checks in ``make signoff`` of both levels on the layouts with the
-       flip-flops on ``clk`` (run 013).
+       slack checks on the first routed layout (failed, run 013); the
+       whole sign-off in ``make signoff`` of both levels on the layouts with
+       the flip-flops on ``clk``, constrained 19 of 19, clocks 16 of 16 and
+       slack 42 of 42 on each (run 014).
    * - E2
      - Either kind of spare flip-flop breaks scan: plain ones break the rule
        that only synchronizer stages are plain, and scan ones with a tied
@@ -175,7 +176,7 @@ or run that covers each:
        chains with D tied.
      - The floorplan check on the finished layouts (spare flip-flops on
        ``clk``, ``scan_en`` and the chains), ``make scan-sim`` with the chain
-       lengths of the scan table (run 013).
+       lengths of the scan table (runs 013 and 014).
    * - E3
      - Decaps after the clock tree take the space that later hold and port
        repair needs, and the ECO stage locks every placed cell, so new
@@ -199,14 +200,17 @@ or run that covers each:
        cluster.
      - The floorplan check's spare rules (grid, mix, ties, regions and
        reach, 18.7 and 16.9 um), the spare tables ``doc/spares_*.rst`` and
-       the SLVT share with the spares counted (run 013).
+       the SLVT share with the spares counted (runs 013 and 014; 18.8 um on
+       the finished layout of ``amberjack_meq``).
    * - E5
      - The hand-off netlist leaves out fillers and taps but not decaps,
        which have no Liberty model, so the chip's flat timing would meet an
        unlinked instance for every decap.
      - low
      - The views stage leaves out decaps as well.
-     - ``make views-check`` on the layouts with decap (run 013); the
+     - ``make views-check`` on the layouts with decap (runs 013 and 014,
+       within 0.9 and 1.2 ps), sign-off's rebuilt check on the committed
+       views (run 014); the
        integration notes say what the netlist leaves out.
 
 The same reading found sound: the structure check's rules for open spare

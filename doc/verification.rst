@@ -226,5 +226,5 @@ structure, so earlier layouts did not show it. The bench now counts symbols
 only once the outputs are known (commit 3f18160); the same copy with that
 change passed ``+test=registers`` and ``+test=workload`` from that start.
 The check of ``SYMBOLS`` itself is unchanged, and the register file
-testbench still fails on a counter that is off (section Register file
-testbench).
+testbench, which failed on the bit-19 mutant of the counter (run 013),
+checks the counter on its own (section Register file testbench).

@@ -156,6 +156,18 @@ one.
      - not run
      - not run
      - not run
+   * - 014
+     - b10e104
+     - 10 and 12
+     - release 1.2 layouts: ``make signoff RECORD=1`` of both levels at
+       3f18160, SIGNOFF PASS on both, every own check passing
+     - +15.7, +14.1
+     - 0
+     - +6.4, +6.9
+     - 14, 3
+     - 0
+     - 12,518, 13,912
+     - 87,531, 97,121
 
 Overflow is the global router's count of gcell edges over their full
 capacity after repair, and DRC is the router's and the sign-off deck's
@@ -164,7 +176,9 @@ run 006 the hold repair that led to the layout of run 007, run 007 the
 whole sign-off and every own check from one clean-checkout ``make
 signoff``, run 008 the hand-off views, run 009 the release of 1.0, run 010 the trial
 placement of the derivative ``amberjack_meq_t12`` at ``TAPS = 12``, run
-011 its sign-off and run 012 the release of 1.1. Cell area in run 006 is the
+011 its sign-off, run 012 the release of 1.1, run 013 the spare cells,
+decap and committed views of release 1.2 and run 014 the whole sign-off of
+those layouts. Cell area in run 006 is the
 flow's count, without taps; the other rows give sign-off's.
 
 RTL freeze
