@@ -4,8 +4,8 @@ Integration notes
 Amberjack-MEQ is delivered as a hard macro for the chip's receive path. The
 chip carries two instances, one per carrier, and each is placed, powered,
 timed and tested alone. The figures below are from the layout of record,
-built by ``make signoff`` at the commit that the README names (run 007 in
-``runs/``), unless a row names another run.
+built by ``make signoff`` at the commit that the README names for release
+1.2 (run 014 in ``runs/``), unless a row names another run.
 
 The scripts that both levels share were changed for the derivative
 ``amberjack_meq_t12`` (section Derivative amberjack_meq_t12 below): the
@@ -155,13 +155,13 @@ Power
 The supply pins are ``VDD`` and ``VSS``, each on the block's M7 straps, two
 pairs in each gap between reserved bands. M8 and M9 are free for the chip's
 grid, which must connect to every strap. At the sustained workload the
-block draws 86.9 mW (run 007) at the typical corner, of which the 14 memories are
+block draws 87.4 mW (run 014) at the typical corner, of which the 14 memories are
 29 mW: the memory views carry no internal power, so the statement of work's
 2.5 mW for each tap memory and 1.0 mW for each sample memory are added.
 
 The static drop inside the block is held to 2% of the supply per rail at
 that power. It is measured from the M7 strap pins, taken as ideal supplies,
-to every cell and memory supply pin, and reads 1.26% on VDD and 1.37% on VSS, worst at the sample memory of stream 0 (run 007). This is the
+to every cell and memory supply pin, and reads 1.26% on VDD and 1.37% on VSS, worst at the sample memory of stream 0 (run 014). This is the
 block's share of the 2% budget. The drop in the chip's M8 and M9 grid and
 its bumps adds to it, so the chip must hold its own share to what remains.
 
@@ -181,8 +181,8 @@ is part of those paths' budget.
   skew at both corners, because the block's timing model shows only its
   ports, not these internal paths.
 
-The block's trees have an insertion delay of about 220 ps at SS and 130 ps
-at FF from the pins to the registers, and the port budgets count from the
+The block's trees have a mean insertion delay of about 256 ps at SS and
+156 ps at FF from the pins to the registers (run 014), and the port budgets count from the
 mean arrival at the registers. The chip can take the insertion delay from
 the timing model's clock tree arcs.
 
@@ -206,7 +206,7 @@ Port timing
 Budgets count from the mean clock arrival at the block's registers. Each
 input is driven by a cell as strong as BUFx2_ASAP7_75t_L and each output
 sees 5 fF. The block met every budget at SS, TT and FF, and its worst
-slacks are +9.7 ps of setup at SS and +6.3 ps of hold at FF (run 007).
+slacks are +15.7 ps of setup at SS and +6.4 ps of hold at FF (run 014).
 Hold inside a block can read a few ps worse in flat chip timing than in the
 block alone, so the chip's flat timing should confirm the block's worst
 hold paths, the ``clk`` to ``aclk`` transfers of the register file.
@@ -236,6 +236,12 @@ section Resets.
 - After ``aresetn`` alone is released, the AXI port opens a fixed number of
   cycles later. The register file keeps its settings, the equalizer runs
   on, and a pending readback completes.
+- From power-up until the asserted core reset has passed the
+  synchronizer's two plain stages and reached the output register on the
+  next ``clk`` edge, ``sym_valid`` and ``sym_data`` are undefined (a
+  gate-level run from a random start showed ``sym_valid`` high in the
+  second cycle, run 014). The chip must ignore them until then, at least
+  four ``clk`` cycles after ``rst_n`` falls with ``clk`` running.
 - While either domain is in reset or the core initializes, no AXI transfer
   is accepted. An access accepted before a core reset ends with ``SLVERR``
   (a read returns zero data).
@@ -325,13 +331,13 @@ LEVEL=amberjack_meq_t12 finish`` its GDS and DEF into
 ``build/amberjack_meq_t12/final``, with the same file names, the level's
 name in place of ``amberjack_meq``. Its ports, port budgets, clocks, resets
 and test access are those of ``amberjack_meq`` above; the figures that
-differ are below, from run 011 unless a row names another run.
+differ are below, from run 014 (release 1.2) unless a row names another run.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - ``amberjack_meq`` (release 1.0)
+     - ``amberjack_meq``
      - ``amberjack_meq_t12``
    * - die, origin at the lower left
      - 174.42 x 117.72 um (20,533 um2)
@@ -356,20 +362,20 @@ differ are below, from run 011 unless a row names another run.
      - 0.436 um
      - 0.556 um
    * - power at the workload, TT
-     - 86.9 mW, of which 31.1 mW memories (run 007)
-     - 100.2 mW, of which 36.4 mW memories
+     - 87.4 mW, of which 31.1 mW memories
+     - 101.1 mW, of which 36.4 mW memories
    * - static drop from the M7 straps
-     - 1.26% VDD, 1.37% VSS (run 007)
-     - 0.92% VDD, 0.88% VSS
+     - 1.26% VDD, 1.37% VSS
+     - 0.88% VDD, 0.88% VSS
    * - ``clk`` insertion delay, mean at the registers
-     - 223.0 ps SS, 134.4 ps FF (run 007)
-     - 237.5 ps SS, 143.9 ps FF
+     - 255.8 ps SS, 156.3 ps FF
+     - 244.8 ps SS, 150.6 ps FF
    * - ``clk`` skew at the registers
-     - 27.1 ps SS, 25.1 ps FF (run 007)
-     - 25.7 ps SS, 21.1 ps FF
+     - 25.1 ps SS, 19.6 ps FF
+     - 32.7 ps SS, 18.7 ps FF
    * - worst setup at SS, hold at FF
-     - +9.7 ps, +6.3 ps (run 007)
-     - +13.3 ps, +6.4 ps
+     - +15.7 ps, +6.4 ps
+     - +14.1 ps, +6.9 ps
    * - scan chains
      - seven on ``clk`` of 1,552 or 1,553 flip-flops, one on ``aclk`` of 66
      - seven on ``clk`` of 1,761 or 1,762 flip-flops, one on ``aclk`` of 66
