@@ -168,6 +168,18 @@ one.
      - 0
      - 12,518, 13,912
      - 87,531, 97,121
+   * - 015
+     - 31ae53c
+     - 10 and 12
+     - release 1.2: ``make signoff`` of both levels and ``--release`` of each
+       from a clean checkout
+     - +15.7, +14.1
+     - 0
+     - +6.4, +6.9
+     - 14, 3
+     - 0
+     - 12,518, 13,912
+     - 87,531, 97,121
 
 Overflow is the global router's count of gcell edges over their full
 capacity after repair, and DRC is the router's and the sign-off deck's
@@ -177,8 +189,8 @@ whole sign-off and every own check from one clean-checkout ``make
 signoff``, run 008 the hand-off views, run 009 the release of 1.0, run 010 the trial
 placement of the derivative ``amberjack_meq_t12`` at ``TAPS = 12``, run
 011 its sign-off, run 012 the release of 1.1, run 013 the spare cells,
-decap and committed views of release 1.2 and run 014 the whole sign-off of
-those layouts. Cell area in run 006 is the
+decap and committed views of release 1.2 run 014 the whole sign-off of
+those layouts and run 015 the release of 1.2. Cell area in run 006 is the
 flow's count, without taps; the other rows give sign-off's.
 
 RTL freeze
