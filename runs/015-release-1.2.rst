@@ -56,7 +56,12 @@ open (``signoff/pending`` is empty):
    SIGNOFF PASS amberjack_meq: 30 passed; not applicable: frozen, antenna, levels, faults
 
 ``signoff run signoff/amberjack_meq_t12.toml --release`` followed on the same
-build. It was still running when this record was written.
+build and passed in 2,548 s, with the lock and record checks among the 30
+and nothing open:
+
+.. code-block:: text
+
+   SIGNOFF PASS amberjack_meq_t12: 30 passed; not applicable: frozen, antenna, levels, faults
 
 The test command's CI run on a clean clone of commit 105c8b9, both levels
 side by side, passed in 1,474 s.
