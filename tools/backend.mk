@@ -18,7 +18,7 @@ CTS_TOOL_ARGS := -max_skew 30
 HOLD_TOOL_ARGS := -hold_missed_only
 export CTS_TOOL_ARGS HOLD_TOOL_ARGS
 
-.PHONY: cts route eco finish views views-check clock-report enable-report hold-report path-report backend
+.PHONY: cts route eco finish views views-check clock-report enable-report hold-report path-report reset-paths backend
 
 cts: $(BACKEND_DIR)/cts.odb
 route: $(BACKEND_DIR)/route.odb
@@ -97,6 +97,17 @@ views-check:
 	python3 scripts/compare_ports.py $(VIEW_CHECK_DIR)/block.ss.log $(VIEW_CHECK_DIR)/model.ss.log \
 	    $(VIEW_CHECK_DIR)/block.ff.log $(VIEW_CHECK_DIR)/model.ff.log || status=1; \
 	python3 scripts/check_lef.py $(BACKEND_VIEWS)/$(TOP).lef $(FINAL_DEF) || status=1; \
+	exit $$status
+
+# the paths from the reset inputs through the synchronizers' clear arcs to the output valids, which
+# the sign-off timer does not time, against the bound of the specification, one corner a session
+reset-paths: $(BACKEND_DIR)/final.odb
+	@status=0; \
+	for corner in ss ff; do \
+	    RESET_CORNER=$$corner $(BACKEND) scripts/reset_paths.tcl > $(BACKEND_DIR)/logs/reset_paths_$$corner.log 2>&1 \
+	        || status=1; \
+	    grep -h '^reset path' $(BACKEND_DIR)/logs/reset_paths_$$corner.log || status=1; \
+	done; \
 	exit $$status
 
 # worst setup paths at SS and hold paths at FF of each clock in each mode, one corner a session
