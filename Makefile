@@ -99,9 +99,12 @@ $(FLOW_DIR)/5_place.png: $(FLOW_DIR)/5_place.def flow/picture.tcl
 # the placed design by default; make signoff gives the finished layout and its chain record
 CHECK_DEF ?= $(FLOW_DIR)/5_place.def
 CHECK_CHAINS ?= $(FLOW_DIR)/scan_chains.tsv
+# an ECO's patch table names the spare pins that its layout may take off their tie nets
+CHECK_PATCH ?=
 check-floorplan:
 	@test -f $(CHECK_DEF) || { echo "no layout $(CHECK_DEF)"; exit 1; }
-	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --netlist $(NETLIST) --chains $(CHECK_CHAINS)
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --netlist $(NETLIST) --chains $(CHECK_CHAINS) \
+	    $(if $(CHECK_PATCH),--patch $(CHECK_PATCH))
 
 # setup slack of every functional endpoint of the placement, and a comparison endpoint by endpoint
 # with the placement of amberjack_meq, or with BASE_ODB, a placed database of the same level such as
@@ -138,6 +141,7 @@ early: $(FLOW_DIR)/5_place.def
 include tools/backend.mk
 include tools/checks.mk
 include tools/mutant_proofs.mk
+include tools/eco.mk
 
 .PHONY: macro-views vectors route-check ci ci-function ci-level side-by-side level-dir signoff signoff-level layout \
     final-floorplan layout-picture handoff-views decap-trial spare-table spare-tables
@@ -203,15 +207,26 @@ ci: macro-views
 # from a clean checkout to GDS and the hand-off views, then the sign-off command and the
 # project's own checks, each in turn whatever the others gave; the summary lists each step with
 # its exit status and wall time; RECORD=1 writes the run's figures to runs/signoff.csv
-# make signoff builds the layouts of SIGNOFF_LEVELS (both levels unless set) side by side, then runs
-# each level's sign-off and own checks one level after the other
+# make signoff builds the layouts of SIGNOFF_LEVELS (both levels unless set) side by side, each the
+# finished layout of release 1.2 and the ECO on it, then runs each level's sign-off and own checks one
+# level after the other; the layouts of record are the ECO's, and BASE=1 signs off the 1.2 layouts
 SIGNOFF_LEVELS ?= $(LEVELS)
-SIGNOFF_OUT := build/signoff/$(TOP)
-SIGNOFF_SUMMARY := $(LEVEL_DIR)/signoff-summary.txt
-SIGNOFF_LOG := $(LEVEL_DIR)/signoff-run.log
-SIGNOFF_ARGS := $(if $(filter 1,$(RECORD)),--record)
 OWN_CHECKS := equiv scan-sim xcheck vt-share route-check clock-report enable-report final-floorplan views-check \
     hold-report path-report
+ifeq ($(BASE),1)
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_CHECK_ARGS =
+SIGNOFF_CHECKS = $(OWN_CHECKS)
+else
+SIGNOFF_CONFIG = $(ECO_CONFIG)
+SIGNOFF_CHECK_ARGS = $(ECO_CHECK_ARGS)
+SIGNOFF_CHECKS = eco-base $(ECO_OWN_CHECKS)
+endif
+SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
+SIGNOFF_OUT = build/signoff/$(SIGNOFF_NAME)
+SIGNOFF_SUMMARY = $(LEVEL_DIR)/signoff-summary.txt
+SIGNOFF_LOG = $(LEVEL_DIR)/signoff-run.log
+SIGNOFF_ARGS := $(if $(filter 1,$(RECORD)),--record)
 signoff:
 	@mkdir -p build
 	@start=$$(date +%s); status=0; \
@@ -228,8 +243,10 @@ signoff:
 	done; \
 	exit $$status
 
+# the finished layout of release 1.2 with its views, then the ECO on it with the fixed layout's views
 layout: macro-views
 	$(MAKE) finish views
+	$(MAKE) eco-build
 
 signoff-level:
 	@mkdir -p $(LEVEL_DIR)
@@ -238,11 +255,11 @@ signoff-level:
 	    printf '%-16s exit %d after %d s\n' $$name $$result $$(($$(date +%s) - begin)) >> $(SIGNOFF_SUMMARY); \
 	    return $$result; }; \
 	step layout $(MAKE) layout || status=1; \
-	run_signoff() { signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG); }; \
+	run_signoff() { signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG); }; \
 	step signoff run_signoff || status=1; \
-	for check in $(OWN_CHECKS); do step $$check $(MAKE) $$check || status=1; done; \
+	for check in $(SIGNOFF_CHECKS); do step $$check $(MAKE) $(SIGNOFF_CHECK_ARGS) $$check || status=1; done; \
 	printf '%-16s exit %d after %d s\n' "make signoff" $$status $$(($$(date +%s) - start)) >> $(SIGNOFF_SUMMARY); \
-	echo "== $(LEVEL): make signoff summary ($(SIGNOFF_SUMMARY))"; cat $(SIGNOFF_SUMMARY); \
+	echo "== $(LEVEL): make signoff summary of $(SIGNOFF_CONFIG) ($(SIGNOFF_SUMMARY))"; cat $(SIGNOFF_SUMMARY); \
 	grep -h '^SIGNOFF' $(SIGNOFF_LOG) | tail -n 1; \
 	exit $$status
 
@@ -265,10 +282,11 @@ decap-trial:
 	@grep -h -E '^eco:' $(DECAP_TRIAL_DIR)/logs/8_eco.log
 	@grep -h -A 4 '^after the ECO' $(DECAP_TRIAL_DIR)/logs/8_eco.log
 
-# spare cell and decap tables of the finished layout, one document for each level
+# spare cell and decap tables of the layout of record, one document for each level
+# of the fixed layout of the ECO, with the spares that its patch table uses
 spare-table:
-	@test -f $(FINAL_DEF) || { echo "no finished layout $(FINAL_DEF)"; exit 1; }
-	python3 scripts/spare_table.py --def $(FINAL_DEF) --out doc/spares_$(LEVEL).rst
+	@test -f $(ECO_FINAL_DEF) || { echo "no fixed layout $(ECO_FINAL_DEF)"; exit 1; }
+	python3 scripts/spare_table.py --def $(ECO_FINAL_DEF) --patch $(ECO_TABLE) --out doc/spares_$(LEVEL).rst
 
 spare-tables:
 	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level spare-table || exit 1; done
