@@ -92,3 +92,9 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# the nets that the patch table names, old and new, and no other
+[[goal]]
+figure = "nets_rerouted"
+min = 28
+max = 28

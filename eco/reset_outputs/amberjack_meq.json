@@ -62,7 +62,12 @@
       "+test=idle_reset",
       "+test=readback",
       "+test=sweep",
-      "+test=stress"
+      "+test=stress",
+      "+test=power_reset",
+      "+test=clockless_reset",
+      "+test=short_reset",
+      "+test=response_reset",
+      "+test=symbol_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -9,17 +9,15 @@ spare_x04y03_nor2	B	spare_x04y03_low	reset_outputs_core_reset
 spare_x04y03_nor2	Y	-	reset_outputs_core_out_of_reset
 spare_x04y03_buf_large	A	spare_x04y03_low	reset_outputs_core_out_of_reset
 spare_x04y03_buf_large	Y	-	reset_outputs_core_out_of_reset_far
-# sym_valid: the port buffer takes the gated copy, the internal readers the ungated signal; the
-# reader buffer's branch of the port net reaches M7, so the buffer stays on it unread and its loads move
+# sym_valid: the port buffer takes the gated copy, the internal reader buffer the ungated signal;
+# its branch of the port net climbs to M7 and is cut below V4, the upper part left unconnected
 spare_x07y02_nand2	A	spare_x07y02_high	net10465
 spare_x07y02_nand2	B	spare_x07y02_high	reset_outputs_core_out_of_reset_far
 spare_x07y02_nand2	Y	-	reset_outputs_sym_valid_n
 spare_x07y02_inv_small	A	spare_x07y02_low	reset_outputs_sym_valid_n
 spare_x07y02_inv_small	Y	-	reset_outputs_sym_valid
 sym_valid_output11615	A	net10465	reset_outputs_sym_valid
-_103958_	A	sym_valid_core10501	net10465
-_117948_	B	sym_valid_core10501	net10465
-sym_valid_core11651	Y	sym_valid_core10501	-
+sym_valid_core11651	A	sym_valid	net10465
 # aclk domain: the same, with the synchronizer's inverted reset output through a spare inverter
 spare_x06y00_inv_small	A	spare_x06y00_low	_012068_
 spare_x06y00_inv_small	Y	-	reset_outputs_axi_reset

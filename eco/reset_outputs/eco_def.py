@@ -270,12 +270,47 @@ def touches(shapes_a, shapes_b):
     return any(touch(a, b) for a in shapes_a for b in shapes_b)
 
 
-def prune(net, removed, design):
+def joined(members, neighbours, alive):
+    """Whether the members are connected to each other through the alive elements."""
+    members = set(members)
+    if len(members) < 2:
+        return True
+    start = next(iter(members))
+    seen = {start}
+    stack = [start]
+    while stack:
+        for j in neighbours[stack.pop()] & alive:
+            if j not in seen:
+                seen.add(j)
+                stack.append(j)
+    return members <= seen
+
+
+def prune(net, removed, design, allowed):
     """Takes from the net's wiring every element that served only the removed terminals. From
     those terminals inwards, an element goes if it touches no remaining terminal and the elements
-    that it touches also touch each other, so that taking it leaves the rest joined; the walk ends at
-    the first junction or remaining terminal. Returns the elements taken."""
+    that it touches stay joined without it, so that taking it leaves the rest connected; the walk ends at
+    the first junction or remaining terminal. It also ends below the held masks: an element on a
+    held layer stays, and so does the metal that a held via lands on, so that a stub that climbs
+    above the ECO's layers is cut below them and its upper part stays unconnected. Returns the elements taken and whether a part
+    was left."""
     shapes = [element_shapes(e, design.widths, design.vias) for e in net.elements]
+    held = {i for i, e in enumerate(net.elements) if not element_layers(e, design.vias) <= allowed}
+    # wires and patches joined on one layer to a held via keep the metal that it lands on
+    via = re.compile(r"M\d \( -?\d+ -?\d+ \) VIA\d\d")
+    landing = set()
+    for h in held:
+        for layer in {layer for layer, _ in shapes[h]}:
+            stack = [i for i in range(len(shapes)) if i not in held and not via.fullmatch(net.elements[i])
+                     and {l for l, _ in shapes[i]} == {layer} and touches(shapes[i], shapes[h])]
+            while stack:
+                i = stack.pop()
+                if i in landing:
+                    continue
+                landing.add(i)
+                stack += [j for j in range(len(shapes)) if j not in held and j not in landing
+                          and not via.fullmatch(net.elements[j]) and {l for l, _ in shapes[j]} == {layer}
+                          and touches(shapes[i], shapes[j])]
     kept_terminals = [design.terminal_shapes(t) for t in net.terminals]
     alive = set(range(len(net.elements)))
     neighbours = {i: {j for j in alive if j != i and touches(shapes[i], shapes[j])} for i in alive}
@@ -286,6 +321,7 @@ def prune(net, removed, design):
             sys.exit(f"{net.name}: no shapes for {terminal}")
         queue += [i for i in alive if touches(shapes[i], pin)]
     taken = []
+    left = False
     while queue:
         i = queue.pop()
         if i not in alive:
@@ -293,13 +329,16 @@ def prune(net, removed, design):
         live = neighbours[i] & alive
         if any(touches(shapes[i], pin) for pin in kept_terminals):
             continue
-        if any(k not in neighbours[j] for j in live for k in live if k != j):
+        if i in held or i in landing:
+            left = True
+            continue
+        if not joined(live, neighbours, alive - {i}):
             continue
         alive.discard(i)
         taken.append(net.elements[i])
         queue += list(live)
     net.elements = [e for i, e in enumerate(net.elements) if i in alive]
-    return taken
+    return taken, left
 
 
 # patch table
@@ -371,24 +410,23 @@ def prepare(args):
         gained[after].append(terminal)
 
     report = []
+    allowed = set(args.layers.split(","))
     for name in list(removed):
         if not nets[name].terminals:
             length = sum(element_length(e) for e in nets[name].elements) / 1000
             layers = sorted(set().union(*(element_layers(e, design.vias) for e in nets[name].elements)))
+            if not set(layers) <= allowed:
+                sys.exit(f"{name}: left without pins, but its wiring reaches {','.join(sorted(set(layers) - allowed))}")
             report.append(f"removed\t{name}\t{len(nets[name].elements)} elements\t{length:.3f} um\t{','.join(layers)}")
             del nets[name]
             order.remove(name)
             del removed[name]
-    allowed = set(args.layers.split(","))
     for name in removed:
-        taken = prune(nets[name], removed[name], design)
-        # taking a stub off must not change a held mask
-        above = set().union(*(element_layers(e, design.vias) for e in taken)) - allowed if taken else set()
-        if above:
-            sys.exit(f"{name}: the stub to {removed[name]} reaches {','.join(sorted(above))}, above the ECO's layers")
+        taken, left = prune(nets[name], removed[name], design, allowed)
         length = sum(element_length(e) for e in taken) / 1000
         layers = sorted(set().union(*(element_layers(e, design.vias) for e in taken))) if taken else []
-        report.append(f"stub\t{name}\t{len(taken)} elements\t{length:.3f} um\t{','.join(layers)}")
+        report.append(f"stub\t{name}\t{len(taken)} elements\t{length:.3f} um\t{','.join(layers)}"
+                      + ("\tcut below the held layers, the rest left unconnected" if left else ""))
         if not taken:
             sys.exit(f"{name}: no wiring found at the pins that leave it")
     for name in gained:

@@ -1,5 +1,5 @@
 diff --git a/tb/amberjack_meq_tb.sv b/tb/amberjack_meq_tb.sv
-index 9f48c23..aec425b 100644
+index 9f48c23..8ca7638 100644
 --- a/tb/amberjack_meq_tb.sv
 +++ b/tb/amberjack_meq_tb.sv
 @@ -43,6 +43,11 @@ module amberjack_meq_tb;
@@ -43,7 +43,7 @@ index 9f48c23..aec425b 100644
        symbols_seen++;
  
      if (sym_valid === 1'b1 && expected) begin
-@@ -988,6 +995,68 @@ module amberjack_meq_tb;
+@@ -988,6 +995,81 @@ module amberjack_meq_tb;
      join_none
    endtask
  
@@ -51,23 +51,30 @@ index 9f48c23..aec425b 100644
 +  //
 +  // While a reset input is low its valids must be low from RESET_FALL_NS after the fall. After a release
 +  // they stay low until the bench starts traffic or offers an access again. The tests set the quiet flags
-+  // themselves where they check earlier than that.
++  // themselves where they check earlier than that. Each reset edge reports its first failure only.
 +
 +  bit      reset_checks = 1'b0;
 +  bit      core_quiet = 1'b0;
 +  bit      axi_quiet = 1'b0;
++  bit      core_reported = 1'b0;
++  bit      axi_reported = 1'b0;
 +  realtime core_fall = 0.0;
 +  realtime axi_fall = 0.0;
 +
-+  always @(negedge rst_n)
++  always @(negedge rst_n) begin
 +    core_fall = $realtime;
++    core_reported = 1'b0;
++  end
 +
-+  always @(negedge aresetn)
++  always @(negedge aresetn) begin
 +    axi_fall = $realtime;
++    axi_reported = 1'b0;
++  end
 +
 +  always @(posedge rst_n)
 +    if (reset_checks) begin
 +      core_quiet = 1'b1;
++      core_reported = 1'b0;
 +      wait (traffic_on);
 +      core_quiet = 1'b0;
 +    end
@@ -75,6 +82,7 @@ index 9f48c23..aec425b 100644
 +  always @(posedge aresetn)
 +    if (reset_checks) begin
 +      axi_quiet = 1'b1;
++      axi_reported = 1'b0;
 +      wait (s_axi_arvalid === 1'b1 || s_axi_awvalid === 1'b1);
 +      axi_quiet = 1'b0;
 +    end
@@ -82,12 +90,17 @@ index 9f48c23..aec425b 100644
 +  task automatic check_quiet();
 +    if (!reset_checks)
 +      return;
-+    if ((core_quiet || rst_n === 1'b0 && $realtime >= core_fall + RESET_FALL_NS) && sym_valid !== 1'b0)
++    if ((core_quiet || rst_n === 1'b0 && $realtime >= core_fall + RESET_FALL_NS) && sym_valid !== 1'b0
++        && !core_reported) begin
++      core_reported = 1'b1;
 +      fail($sformatf("sym_valid is %b at %0.3f ns, rst_n %b", sym_valid, $realtime, rst_n));
++    end
 +    if ((axi_quiet || aresetn === 1'b0 && $realtime >= axi_fall + RESET_FALL_NS)
-+        && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
++        && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) && !axi_reported) begin
++      axi_reported = 1'b1;
 +      fail($sformatf("bvalid %b rvalid %b at %0.3f ns, aresetn %b", s_axi_bvalid, s_axi_rvalid, $realtime,
 +                     aresetn));
++    end
 +  endtask
 +
 +  // a quarter period after every clk edge
@@ -112,7 +125,7 @@ index 9f48c23..aec425b 100644
    // first access after a reset: issued at once, taken when the port opens
    task automatic first_access(input logic [7:0] address, output logic [31:0] data);
      axi_limit = 1000;
-@@ -995,9 +1064,18 @@ module amberjack_meq_tb;
+@@ -995,9 +1077,18 @@ module amberjack_meq_tb;
      axi_limit = 3000;
    endtask
  
@@ -132,7 +145,7 @@ index 9f48c23..aec425b 100644
      idle_enable = !enable_low;
      wait_cycles(12);
      outputs_known = 1'b1;
-@@ -1006,12 +1084,32 @@ module amberjack_meq_tb;
+@@ -1006,12 +1097,32 @@ module amberjack_meq_tb;
      rst_n = 1'b1;
      port_closed = 1'b1;
      open_port_after(INIT_CYCLES);
@@ -171,7 +184,7 @@ index 9f48c23..aec425b 100644
    endtask
  
    // tests
-@@ -1698,6 +1796,207 @@ module amberjack_meq_tb;
+@@ -1698,6 +1809,207 @@ module amberjack_meq_tb;
      end
    endtask
  
@@ -379,7 +392,7 @@ index 9f48c23..aec425b 100644
    task automatic test_readback();
      logic [45:0] tap;
      logic [31:0] data;
-@@ -1975,7 +2274,16 @@ module amberjack_meq_tb;
+@@ -1975,7 +2287,16 @@ module amberjack_meq_tb;
        op_state = 1;
      $display("test %s seed %0d clk period %0.4f ns", test_name, seed, period_ns);
  
@@ -397,7 +410,7 @@ index 9f48c23..aec425b 100644
      case (test_name)
        "workload":    test_workload();
        "gaps": begin
-@@ -1992,6 +2300,10 @@ module amberjack_meq_tb;
+@@ -1992,6 +2313,10 @@ module amberjack_meq_tb;
        "axi_reset":   test_axi_reset();
        "idle_reset":  test_idle_reset();
        "readback":    test_readback();
