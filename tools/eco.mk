@@ -57,7 +57,7 @@ $(ECO_BACKEND)/eco.sum: FORCE
 	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(eco_inputs_eco); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_BACKEND)/final.odb $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) &: $(ECO_BACKEND)/eco.sum
+$(ECO_FINAL_DEF) $(ECO_FINAL_GDS) &: $(ECO_BACKEND)/eco.sum
 	@test -f $(ECO_BASE_DEF) || { echo "no finished layout $(ECO_BASE_DEF)"; exit 1; }
 	@mkdir -p $(ECO_FINAL) $(ECO_BACKEND)/logs
 	@start=$$(date +%s); \
