@@ -163,9 +163,11 @@ route-check: $(BACKEND_DIR)/final.odb
 
 # the test command, for both levels side by side, each in its own log: the RTL and its testbench,
 # the flow at full size to the routed layout, the route check, equivalence, the early sign-off on the
-# placement and the floorplan check
-ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(LEVEL_DIR)/signoff-ci
+# placement, the floorplan check and the ECO
+# the function checks run on the ECO's patched copy of the RTL and testbench, which release 1.3 signs
+# off; then the ECO on the routed layout and the floorplan check of the fixed layout with its patch table
+ci-function: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(LEVEL_DIR)/signoff-ci
 
 ci-level:
 	$(MAKE) ci-function
@@ -175,6 +177,8 @@ ci-level:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) eco-layout
+	$(MAKE) check-floorplan CHECK_DEF=$(ECO_FINAL_DEF) CHECK_CHAINS=$(BACKEND_DIR)/scan_chains.tsv CHECK_PATCH=$(ECO_TABLE)
 
 # runs a target for each level side by side, each into its log, then prints each log's end and
 # the exit status; LEVEL_TARGET names the target and LEVEL_LOG the log's name in each level's folder

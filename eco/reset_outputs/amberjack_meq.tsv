@@ -9,17 +9,15 @@ spare_x04y04_nor2	B	spare_x04y04_low	reset_outputs_core_reset
 spare_x04y04_nor2	Y	-	reset_outputs_core_out_of_reset
 spare_x04y04_buf_large	A	spare_x04y04_low	reset_outputs_core_out_of_reset
 spare_x04y04_buf_large	Y	-	reset_outputs_core_out_of_reset_far
-# sym_valid: the port buffer takes the gated copy, the internal readers the ungated signal; the
-# reader buffer's branch of the port net reaches M6, so the buffer stays on it unread and its loads move
+# sym_valid: the port buffer takes the gated copy, the internal reader buffer the ungated signal;
+# its branch of the port net climbs to M6 and is cut below V4, the upper part left unconnected
 spare_x07y02_nand2	A	spare_x07y02_high	net10344
 spare_x07y02_nand2	B	spare_x07y02_high	reset_outputs_core_out_of_reset_far
 spare_x07y02_nand2	Y	-	reset_outputs_sym_valid_n
 spare_x07y02_inv_small	A	spare_x07y02_low	reset_outputs_sym_valid_n
 spare_x07y02_inv_small	Y	-	reset_outputs_sym_valid
 sym_valid_output12302	A	net10344	reset_outputs_sym_valid
-_093277_	A	sym_valid_core10380	net10344
-_106693_	B	sym_valid_core10380	net10344
-sym_valid_core12338	Y	sym_valid_core10380	-
+sym_valid_core12338	A	sym_valid	net10344
 # aclk domain: the same, with the synchronizer's inverted reset output through a spare inverter
 spare_x06y00_inv_small	A	spare_x06y00_low	_010644_
 spare_x06y00_inv_small	Y	-	reset_outputs_axi_reset

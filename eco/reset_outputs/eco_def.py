@@ -270,6 +270,10 @@ def touches(shapes_a, shapes_b):
     return any(touch(a, b) for a in shapes_a for b in shapes_b)
 
 
+# length in database units of a wire below a held via at which a cut stub may end
+CUT_WIRE = 200
+
+
 def joined(members, neighbours, alive):
     """Whether the members are connected to each other through the alive elements."""
     members = set(members)
@@ -289,11 +293,11 @@ def joined(members, neighbours, alive):
 def prune(net, removed, design, allowed):
     """Takes from the net's wiring every element that served only the removed terminals. From
     those terminals inwards, an element goes if it touches no remaining terminal and the elements
-    that it touches stay joined without it, so that taking it leaves the rest connected; the walk ends at
-    the first junction or remaining terminal. It also ends below the held masks: an element on a
-    held layer stays, and so does the metal that a held via lands on, so that a stub that climbs
-    above the ECO's layers is cut below them and its upper part stays unconnected. Returns the elements taken and whether a part
-    was left."""
+    that it touches stay joined without it, so that taking it leaves the rest connected; the walk
+    ends at the first junction or remaining terminal. It also ends below the held masks: an element
+    on a held layer stays, and so does the metal that a held via lands on, so that a stub that
+    climbs above the ECO's layers is cut below them and its upper part stays unconnected. Returns
+    the elements taken and whether a part was left."""
     shapes = [element_shapes(e, design.widths, design.vias) for e in net.elements]
     held = {i for i, e in enumerate(net.elements) if not element_layers(e, design.vias) <= allowed}
     # wires and patches joined on one layer to a held via keep the metal that it lands on
@@ -320,7 +324,8 @@ def prune(net, removed, design, allowed):
         if not pin:
             sys.exit(f"{net.name}: no shapes for {terminal}")
         queue += [i for i in alive if touches(shapes[i], pin)]
-    taken = []
+    original = list(net.elements)
+    removed_order = []
     left = False
     while queue:
         i = queue.pop()
@@ -335,10 +340,22 @@ def prune(net, removed, design, allowed):
         if not joined(live, neighbours, alive - {i}):
             continue
         alive.discard(i)
-        taken.append(net.elements[i])
+        removed_order.append(i)
         queue += list(live)
+    # where the stub was cut below a held via, the cut moves down to the first wire of some length,
+    # so that the metal left above the cut keeps its area; a stub without one is cut at the via
+    if left:
+        order = [i for i in removed_order]
+        kept_back = []
+        for i in reversed(order):
+            if any(touches(shapes[i], design.terminal_shapes(t)) for t in removed):
+                break
+            kept_back.append(i)
+            if not via.fullmatch(net.elements[i]) and element_length(net.elements[i]) >= CUT_WIRE:
+                alive.update(kept_back)
+                break
     net.elements = [e for i, e in enumerate(net.elements) if i in alive]
-    return taken, left
+    return [e for i, e in enumerate(original) if i not in alive], left
 
 
 # patch table
