@@ -219,3 +219,87 @@ tolerance, the outline, pins, goals and M7 bands, the static IR margin,
 spare pins as constants in the workload's activity, and the tap rules. It
 also found that the project's three SLVT counters counted different cells;
 the share script and the floorplan check now count the same cells.
+
+Release 1.3
+-----------
+
+The plan's section on the metal-only fix ``reset_outputs`` (the three
+output valids held low in reset, on the base layers of release 1.2) was
+reviewed by reading, with the statement of work, the sign-off command's
+notes on ECOs and the released project, before the work began. Findings F1
+to F5 and the test or run that covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 25 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The flow's ECO stage destroys the touched nets' wires and routes
+       them again with the detailed router, which also moves neighbours and
+       clock trunks on M4 to M7, so the held masks change and the frozen
+       check fails; a plain detailed route also costs 17 to 19 minutes.
+     - high
+     - The fix is routed in a session of its own from the 1.2 DEF, with
+       every other net held as special wiring, only the new connections
+       routed on M2 to M4, and the wiring spliced into the DEF.
+     - Sign-off's frozen check on the fixed layouts of both levels: 11 of
+       11 items, masks V4 to M7 unchanged, 28 nets rerouted, equal to each
+       patch table's 28 nets (run 016); the ECO stage's wall time (103 and
+       115 s with the GDS); the whole sign-off (run 017).
+   * - F2
+     - The floorplan check requires every spare input on its tie net and
+       every spare output open, so it fails on each spare that the fix
+       uses; the own equivalence and four-state checks read ``rtl/``.
+     - high
+     - The floorplan check takes the level's patch table and accepts
+       exactly its pins; the ECO's own checks read the patched copy.
+     - ``make final-floorplan`` with the patch table on both fixed layouts,
+       and ``tests/cases/floorplan/patch_table.py``, in which a copy with one
+       more spare input untied fails; ``make eco-checks`` on both levels
+       (equivalence and four-state runs of the patched copy, run 016).
+   * - F3
+     - Gating the valids inside the output stage or the AXI engine moves
+       the symbol counter and the engine's response slot onto the gated
+       signals, so ``equiv`` and ``rtl`` fail, and an AXI reset with a
+       response pending could accept a new access.
+     - medium
+     - Only the port copies are gated; every internal reader keeps the
+       ungated signal.
+     - Sign-off's equiv and rtl checks on the fixed layouts of both levels
+       (run 016); the testbench run that resets the AXI domain with a write
+       and a read response pending, the ready inputs low and a write
+       offered, in which no access is accepted.
+   * - F4
+     - The sign-off timer does not time through clear arcs, so the bound
+       from a reset input to an output appears in no report.
+     - medium
+     - ``scripts/reset_paths.tcl`` measures the three paths through the
+       clear arcs at SS and FF against the specification's 1.0 ns; the
+       integration notes tell the receiver to be in reset or to synchronize
+       the valids.
+     - ``make reset-paths`` on both fixed layouts (run 016), which fails
+       with a missing path on the 1.2 layouts.
+   * - F5
+     - With ``released[1]`` alone as the gate, a reset that spans no clock
+       edge lets an unreset output register through for one cycle after the
+       release.
+     - medium
+     - The gate is ``released[1] & ~reset``, made by a spare NOR2 beside
+       each synchronizer.
+     - The testbench runs with the clocks started after the release and
+       with reset pulses shorter than a period, which fail on the 1.2 RTL
+       and on a copy of the patched RTL without the ``~reset`` term; the
+       sign-off's gate-level runs of both netlists (run 017).
+
+The same reading found sound: the synchronizer's release for a reset that
+spans a clock edge, a byte-equal rebuild of the 1.2 DEF, the crossings
+check with a second stage that also drives a gate of its own domain, an ECO
+configuration that includes the locked limits, setup of the new
+``sym_valid`` path at SS with SLVT spare buffers, hold of the new paths at
+FF, spare clusters near the ``sym_valid`` port buffer and near the AXI pins,
+and clears applied from power-on in gate-level runs.

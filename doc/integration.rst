@@ -236,12 +236,21 @@ section Resets.
 - After ``aresetn`` alone is released, the AXI port opens a fixed number of
   cycles later. The register file keeps its settings, the equalizer runs
   on, and a pending readback completes.
-- From power-up until the asserted core reset has passed the
-  synchronizer's two plain stages and reached the output register on the
-  next ``clk`` edge, ``sym_valid`` and ``sym_data`` are undefined (a
-  gate-level run from a random start showed ``sym_valid`` high in the
-  second cycle, run 014). The chip must ignore them until then, at least
-  four ``clk`` cycles after ``rst_n`` falls with ``clk`` running.
+- While ``rst_n`` is low, ``sym_valid`` is low, from power-up and with or
+  without ``clk``; while ``aresetn`` is low, ``s_axi_bvalid`` and
+  ``s_axi_rvalid`` are low (release 1.3, section Outputs held in reset
+  below). ``sym_data`` is undefined while ``sym_valid`` is low.
+- The three valids fall asynchronously when their reset input falls,
+  within 1.0 ns at SS and FF. A receiver that is not itself in reset at
+  that time must synchronize them or ignore them for the reset's duration.
+- Layouts of release 1.2 and earlier have no such gate: from power-up until
+  the asserted core reset has passed the synchronizer's two plain stages
+  and reached the output register on the next ``clk`` edge, ``sym_valid``
+  and ``sym_data`` are undefined (a gate-level run from a random start
+  showed ``sym_valid`` high in the second cycle, run 014), and the AXI
+  valids likewise until the AXI reset reaches their registers. A chip that
+  uses such a layout must ignore them for at least four cycles of their
+  clock after the reset input falls with the clock running.
 - While either domain is in reset or the core initializes, no AXI transfer
   is accepted. An access accepted before a core reset ends with ``SLVERR``
   (a read returns zero data).
@@ -311,12 +320,77 @@ A fix changes only connections:
 - A hold buffer of the kind the flow uses is in every cluster, since a
   metal-only fix cannot add one.
 
-The next revision signs off such a fix with the sign-off command's frozen
-check, keeping the base layers. The spare cells are in the hand-off netlist,
+Such a fix is signed off with the sign-off command's frozen check, keeping
+the base layers, as release 1.3 is (section Outputs held in reset). The spare cells are in the hand-off netlist,
 which leaves out fillers, decaps and taps. The tables of each level's
 clusters, with their names, places, unit regions and cells, are written from
 the finished layout by ``make spare-tables``: ``doc/spares_amberjack_meq.rst``
 and ``doc/spares_amberjack_meq_t12.rst``.
+
+Outputs held in reset (release 1.3)
+-----------------------------------
+
+Release 1.3 is the metal-only fix ``reset_outputs`` on the layouts of
+release 1.2 of both levels: ``sym_valid``, ``s_axi_bvalid`` and
+``s_axi_rvalid`` are each ANDed with their domain's out-of-reset term
+(specification, section Resets). Every cell of the base layers is where
+release 1.2 has it, fill included, and no cell is added, removed, moved or
+resized. The fix uses spare cells only and changes M1 to M4 and the vias V1
+to V3; V4 and everything above, where the clock trunks, the power straps
+and the M7 bands lie, are those of release 1.2 (sign-off's frozen check,
+run 016). The fixed layouts are the layouts of record, and their views are
+in ``views/reset_outputs/``, with the same names, pins and outline as those
+of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run 016)
+     - ``amberjack_meq``
+     - ``amberjack_meq_t12``
+   * - spare cells used
+     - 11 in 4 clusters
+     - 11 in 4 clusters
+   * - pins moved
+     - 33
+     - 33
+   * - nets rerouted (frozen check)
+     - 28
+     - 28
+   * - wire added on M2, M3, M4
+     - 2.3, 84.8, 154.0 um
+     - 4.8, 73.8, 158.4 um
+   * - longest new net (core out-of-reset term)
+     - 97.3 um
+     - 68.8 um
+   * - ``rst_n`` to ``sym_valid`` at SS, FF
+     - 320.7, 187.3 ps
+     - 330.8, 184.3 ps
+   * - ``aresetn`` to ``s_axi_bvalid`` at SS, FF
+     - 268.8, 142.0 ps
+     - 326.3, 169.5 ps
+   * - ``aresetn`` to ``s_axi_rvalid`` at SS, FF
+     - 261.1, 137.8 ps
+     - 308.0, 159.1 ps
+
+In each level a spare inverter beside each synchronizer restores the
+synchronized reset from the flop's inverted output, a spare NOR2 beside it
+makes the out-of-reset term, and for the core domain a spare SLVT buffer
+drives the term to the ``sym_valid`` port buffer; beside each of the three
+port buffers a spare NAND2 and inverter make the AND, and the port buffer
+takes the gated copy. The internal readers keep the ungated valids: the
+buffers that fed the symbol counter and the AXI engine from the port nets
+now take the ungated nets, and the branch of the ``sym_valid`` port net
+that led to such a buffer climbs to M6 or M7, so it is cut below V4 and its
+upper part is left unconnected on the port net. The patch tables
+``eco/reset_outputs/amberjack_meq.tsv`` and ``amberjack_meq_t12.tsv`` list
+every pin with its net before and after, and the spare tables mark the
+cells used.
+
+The paths from the reset inputs through the synchronizers' clear arcs to
+the three ports are timed by ``make reset-paths``, since the sign-off timer
+times clear pins only by their recovery checks. The Liberty models carry no
+arc from a reset input to an output.
 
 Derivative amberjack_meq_t12
 ----------------------------

@@ -105,6 +105,10 @@ and ``sym_data`` is stable from that cycle until the next symbol. Symbols
 leave in order, one per stream every 16 enabled cycles, with a latency of
 two frames from the take of their pair.
 
+While ``rst_n`` is low, ``sym_valid`` is low, whether or not ``clk`` runs.
+It falls within 1.0 ns of ``rst_n`` falling, asynchronously to ``clk``, and
+stays low until init after the release (specification, section Resets).
+
 AXI4-Lite port
 ~~~~~~~~~~~~~~
 
@@ -116,6 +120,9 @@ The engine serves one access at a time.
 - When a write and a read are offered in the same cycle to an idle engine,
   the write is taken first.
 - ``BVALID`` and ``RVALID`` stay high until ``BREADY`` and ``RREADY``.
+- While ``aresetn`` is low, ``BVALID`` and ``RVALID`` are low. They fall
+  within 1.0 ns of ``aresetn`` falling, asynchronously to ``aclk``. A
+  response that was pending is dropped.
 - Address bits ``[1:0]`` are ignored. Byte lanes whose ``WSTRB`` bit is low
   keep their value.
 - A write to a read-only register is ignored and answered ``OKAY``.

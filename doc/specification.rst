@@ -475,6 +475,25 @@ AXI reset alone (``aresetn``)
   effect is applied; one that did not is lost. A pending readback stays
   pending and completes.
 
+Outputs in reset
+  While ``rst_n`` is low, ``sym_valid`` is low, from power-up and whether or
+  not ``clk`` runs. While ``aresetn`` is low, ``s_axi_bvalid`` and
+  ``s_axi_rvalid`` are low. Each of the three ports is its internal signal
+  ANDed with its domain's out-of-reset term, which is high only when the
+  second asynchronously cleared synchronizer stage is released and the
+  synchronized reset is not asserted. A port therefore falls asynchronously
+  when its reset input falls, within 1.0 ns at the slow and the fast corner
+  (with the port load of the integration notes, section Port timing), and
+  stays low after the release until the synchronized reset has released
+  the logic, also when the reset spans no clock edge. The register file
+  counts symbols on the internal ``sym_valid``, and the AXI engine frees
+  its response slot on the internal valids, so the register state and the
+  outcomes of each reset given above do not depend on the gate.
+  ``sym_data`` is undefined while ``sym_valid`` is low. Layouts before
+  release 1.3 have no gate: there the three ports are undefined until the
+  synchronized reset reaches their registers, two plain stages and one
+  edge after the reset input falls.
+
 While either domain is in reset or the core is initializing, the AXI port
 holds ``AWREADY``, ``WREADY`` and ``ARREADY`` low, so the port opens a fixed
 number of cycles after both resets end. The engine sees the core's state
