@@ -55,19 +55,14 @@
       "+test=gaps +seed=1",
       "+test=gaps +seed=2",
       "+test=registers",
-      "+test=events",
+      "+test=events +start=clockless",
       "+test=valid",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=idle_reset",
       "+test=readback",
       "+test=sweep",
-      "+test=stress",
-      "+test=power_reset",
-      "+test=clockless_reset",
-      "+test=short_reset",
-      "+test=response_reset",
-      "+test=symbol_reset"
+      "+test=stress"
     ],
     "timescale": "1ns/1ps"
   },

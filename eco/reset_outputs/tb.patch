@@ -1,5 +1,5 @@
 diff --git a/tb/amberjack_meq_tb.sv b/tb/amberjack_meq_tb.sv
-index 9f48c23..8ca7638 100644
+index 9f48c23..83da45f 100644
 --- a/tb/amberjack_meq_tb.sv
 +++ b/tb/amberjack_meq_tb.sv
 @@ -43,6 +43,11 @@ module amberjack_meq_tb;
@@ -43,15 +43,16 @@ index 9f48c23..8ca7638 100644
        symbols_seen++;
  
      if (sym_valid === 1'b1 && expected) begin
-@@ -988,6 +995,81 @@ module amberjack_meq_tb;
+@@ -988,6 +995,82 @@ module amberjack_meq_tb;
      join_none
    endtask
  
-+  // valid ports held low by the resets, checked in the reset tests
++  // valid ports held low by the resets
 +  //
-+  // While a reset input is low its valids must be low from RESET_FALL_NS after the fall. After a release
-+  // they stay low until the bench starts traffic or offers an access again. The tests set the quiet flags
-+  // themselves where they check earlier than that. Each reset edge reports its first failure only.
++  // while a reset input is low its valids must be low from RESET_FALL_NS after the fall, and after the
++  // release until the bench starts traffic or offers an access again. the checks run through power-up and
++  // in the reset parts that set reset_checks, which set the quiet flags themselves where they check earlier.
++  // each reset edge reports its first failure only.
 +
 +  bit      reset_checks = 1'b0;
 +  bit      core_quiet = 1'b0;
@@ -125,7 +126,7 @@ index 9f48c23..8ca7638 100644
    // first access after a reset: issued at once, taken when the port opens
    task automatic first_access(input logic [7:0] address, output logic [31:0] data);
      axi_limit = 1000;
-@@ -995,9 +1077,18 @@ module amberjack_meq_tb;
+@@ -995,9 +1078,18 @@ module amberjack_meq_tb;
      axi_limit = 3000;
    endtask
  
@@ -145,7 +146,7 @@ index 9f48c23..8ca7638 100644
      idle_enable = !enable_low;
      wait_cycles(12);
      outputs_known = 1'b1;
-@@ -1006,12 +1097,32 @@ module amberjack_meq_tb;
+@@ -1006,12 +1098,32 @@ module amberjack_meq_tb;
      rst_n = 1'b1;
      port_closed = 1'b1;
      open_port_after(INIT_CYCLES);
@@ -158,8 +159,8 @@ index 9f48c23..8ca7638 100644
 +    read_identity();
 +  endtask
 +
-+  // Without a clock a reset level held from time 0 clears no register in simulation, so both resets fall
-+  // at 0.1 ns. They are released before the clocks start.
++  // without a clock a reset level held from time 0 clears no register in simulation, so both resets fall
++  // at 0.1 ns. they are released before the clocks start.
 +  task automatic clockless_power_up();
 +    clocks_stopped = 1'b1;
 +    rst_n = 1'b1;
@@ -184,7 +185,7 @@ index 9f48c23..8ca7638 100644
    endtask
  
    // tests
-@@ -1698,6 +1809,207 @@ module amberjack_meq_tb;
+@@ -1698,6 +1810,229 @@ module amberjack_meq_tb;
      end
    endtask
  
@@ -350,38 +351,9 @@ index 9f48c23..8ca7638 100644
 +    check_settings();
 +  endtask
 +
-+  task automatic test_power_reset();
-+    load_case("workload");
-+    watchdog_cycles = 60000;
-+    check_operation(300);
-+  endtask
-+
-+  task automatic test_short_reset();
-+    load_case("workload");
-+    watchdog_cycles = 60000;
-+    reset_checks = 1'b1;
-+    response_pulse(1'b0);
-+    response_pulse(1'b1);
-+    check_settings();
-+
-+    apply_events(1'b1);
-+    start_traffic(symbol_count, 1'b0);
-+    wait_outputs(100);
-+    cut_symbol(1'b1);
-+  endtask
-+
-+  task automatic test_response_reset();
-+    load_case("workload");
-+    watchdog_cycles = 60000;
-+    reset_checks = 1'b1;
-+    response_reset(1'b0);
-+    response_reset(1'b1);
-+    check_operation(150);
-+  endtask
-+
++  // after the core_reset part, which ends with the core out of reset and no traffic
 +  task automatic test_symbol_reset();
-+    load_case("workload");
-+    watchdog_cycles = 60000;
++    watchdog_cycles = cycle + 60000;
 +    reset_checks = 1'b1;
 +    apply_events(1'b1);
 +    start_traffic(symbol_count, 1'b0);
@@ -389,35 +361,119 @@ index 9f48c23..8ca7638 100644
 +    cut_symbol(1'b0);
 +  endtask
 +
++  // after the axi_reset part, with the stream paused
++  task automatic test_response_reset();
++    logic [31:0] step;
++
++    watchdog_cycles = cycle + 60000;
++    reset_checks = 1'b1;
++    step = expected_step;
++    response_reset(1'b0);
++    response_reset(1'b1);
++
++    // STEP is restored before any enabled cycle, so the stream still follows the model
++    write_register(STEP_ADDRESS, step);
++    check_settings();
++    out_limit = symbol_count;
++    resume();
++    wait_outputs(out_seen + 150);
++    pause_now();
++    check_counters();
++    check_settings();
++  endtask
++
++  // after the idle_reset part, which leaves a lone valid taken with the enable low
++  task automatic test_short_reset();
++    logic [31:0] data;
++
++    watchdog_cycles = cycle + 60000;
++    reset_checks = 1'b1;
++    response_pulse(1'b0);
++    response_pulse(1'b1);
++    check_settings();
++
++    // core reset to drop the lone valid
++    idle_enable = 1'b1;
++    forget_core_state();
++    drive_point();
++    rst_n = 1'b0;
++    close_port_after(12);
++    wait_cycles(16);
++    drive_point();
++    rst_n = 1'b1;
++    open_port_after(INIT_CYCLES);
++    first_access(STATUS_ADDRESS, data);
++    if (data !== STATUS_READY)
++      fail($sformatf("STATUS reads 0x%08h after the core reset before the short pulses", data));
++
++    apply_events(1'b1);
++    start_traffic(symbol_count, 1'b0);
++    wait_outputs(100);
++    cut_symbol(1'b1);
++  endtask
++
    task automatic test_readback();
      logic [45:0] tap;
      logic [31:0] data;
-@@ -1975,7 +2287,16 @@ module amberjack_meq_tb;
-       op_state = 1;
-     $display("test %s seed %0d clk period %0.4f ns", test_name, seed, period_ns);
+@@ -1962,9 +2297,11 @@ module amberjack_meq_tb;
+   endtask
  
--    power_up(test_name == "idle_reset");
-+    // power_reset checks the valid ports from the first clk edge
-+    if (test_name == "power_reset") begin
+   initial begin
+-    int seed;
++    int    seed;
++    string start_mode;
+ 
+     void'($value$plusargs("test=%s", test_name));
++    void'($value$plusargs("start=%s", start_mode));
+     seed = 1;
+     void'($value$plusargs("seed=%d", seed));
+     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
+@@ -1973,9 +2310,24 @@ module amberjack_meq_tb;
+     op_state = 32'h2545_F491 ^ (32'(seed) * 32'h27D4_EB2F);
+     if (op_state == 0)
+       op_state = 1;
+-    $display("test %s seed %0d clk period %0.4f ns", test_name, seed, period_ns);
++    $display("test %s seed %0d clk period %0.4f ns%s", test_name, seed, period_ns,
++             start_mode == "" ? "" : {" start ", start_mode});
++
++    // valid ports checked through power-up
++    if (start_mode == "clockless") begin
++      clockless_power_up();
++    end else begin
++      if (start_mode != "")
++        fail($sformatf("no start named %s", start_mode));
 +      reset_checks = 1'b1;
 +      core_quiet = 1'b1;
 +      axi_quiet = 1'b1;
-+    end
-+    if (test_name == "clockless_reset")
-+      clockless_power_up();
-+    else
 +      power_up(test_name == "idle_reset");
++    end
++    reset_checks = 1'b0;
++    core_quiet = 1'b0;
++    axi_quiet = 1'b0;
+ 
+-    power_up(test_name == "idle_reset");
      case (test_name)
        "workload":    test_workload();
        "gaps": begin
-@@ -1992,6 +2313,10 @@ module amberjack_meq_tb;
-       "axi_reset":   test_axi_reset();
-       "idle_reset":  test_idle_reset();
+@@ -1988,9 +2340,18 @@ module amberjack_meq_tb;
+       "sweep":       run_frozen_case("sweep");
+       "stress":      run_frozen_case("stress");
+       "valid":       test_valid();
+-      "core_reset":  test_core_reset();
+-      "axi_reset":   test_axi_reset();
+-      "idle_reset":  test_idle_reset();
++      "core_reset": begin
++        test_core_reset();
++        test_symbol_reset();
++      end
++      "axi_reset": begin
++        test_axi_reset();
++        test_response_reset();
++      end
++      "idle_reset": begin
++        test_idle_reset();
++        test_short_reset();
++      end
        "readback":    test_readback();
-+      "power_reset", "clockless_reset": test_power_reset();
-+      "short_reset": test_short_reset();
-+      "response_reset": test_response_reset();
-+      "symbol_reset": test_symbol_reset();
        default:       fail($sformatf("no test named %s", test_name));
      endcase
-     wait_cycles(8);
