@@ -3,9 +3,11 @@ Integration notes
 
 Amberjack-MEQ is delivered as a hard macro for the chip's receive path. The
 chip carries two instances, one per carrier, and each is placed, powered,
-timed and tested alone. The figures below are from the layout of record,
-built by ``make signoff`` at the commit that the README names for release
-1.2 (run 014 in ``runs/``), unless a row names another run.
+timed and tested alone. The layouts of record are those of release 1.3,
+the layouts of release 1.2 with a metal-only fix (section Outputs held in
+reset). The figures below are from release 1.2's layouts (run 014 in
+``runs/``), which run 017 measured again on the fixed layouts with the same
+results, unless a row names another run.
 
 The scripts that both levels share were changed for the derivative
 ``amberjack_meq_t12`` (section Derivative amberjack_meq_t12 below): the
@@ -20,7 +22,10 @@ Hand-off views
 
 ``make views`` writes every view from the finished layout into
 ``build/backend/views``, and ``make finish`` writes the GDS and the DEF into
-``build/final``. Each timing view and its parasitics come from a session
+``build/final``; for the fixed layouts of release 1.3, ``make eco-views``
+and ``make eco-layout`` write them into ``build/eco/reset_outputs/backend/views``
+and ``build/eco/reset_outputs/final``, and the committed LEF and Liberty
+models are in ``views/reset_outputs/``. Each timing view and its parasitics come from a session
 with one corner loaded, so the fast view carries fast delays.
 
 .. list-table::

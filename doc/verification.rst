@@ -228,3 +228,58 @@ change passed ``+test=registers`` and ``+test=workload`` from that start.
 The check of ``SYMBOLS`` itself is unchanged, and the register file
 testbench, which failed on the bit-19 mutant of the counter (run 013),
 checks the counter on its own (section Register file testbench).
+
+Outputs in reset (release 1.3)
+------------------------------
+
+Release 1.3 holds ``sym_valid``, ``s_axi_bvalid`` and ``s_axi_rvalid`` low
+while their reset inputs are low (specification, section Resets). Its
+testbench is ``tb/amberjack_meq_tb.sv`` with the patch
+``eco/reset_outputs/tb.patch``, run on the RTL with
+``eco/reset_outputs/rtl.patch``, both applied to a copy in the build
+folder (``make eco-src``). The sign-off of the fixed layouts runs it in the
+same twelve runs as release 1.2, which also check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - added check
+   * - every run
+     - both resets low from time 0 with the clocks running; the three valids
+       are 0 a quarter period after every ``clk`` edge from the first to the
+       end of power-up
+   * - ``events +start=clockless``
+     - both resets low with no clock, released, the clocks started 20 ns
+       later; the valids are 0 every 0.25 ns until the clocks start and at
+       every edge until the first access and the first pair
+   * - ``core_reset``
+     - ``rst_n`` falls 0.02 ns after the edge that raised ``sym_valid``;
+       ``sym_valid`` is 0 0.627 ns later, before the next edge, and stays 0
+       through the reset and init; then 150 symbols bit-exact
+   * - ``axi_reset``
+     - ``aresetn`` falls with a write response pending, then with a read
+       response pending, ``BREADY`` and ``RREADY`` low and a write offered;
+       the valid is 0 1.0 ns after the fall, no ``AWREADY``, ``WREADY`` or
+       ``ARREADY`` is raised while the domain is in reset, and the write,
+       withdrawn before the release, is not applied (readback)
+   * - ``idle_reset``
+     - 0.25 ns pulses of ``aresetn`` (a write, then a read response pending)
+       and of ``rst_n`` (in a symbol's cycle) that span no clock edge; the
+       valid is 0 in the pulse and until its domain has been reset again
+
+The bench counts ``sym_valid`` as a symbol from the first ``clk`` edge
+again (section Power-up and the symbol count), since the port is now low
+whenever the count could go wrong.
+
+In Poppy, each added check fails on the 1.2 RTL with its own message and
+passes on the patched RTL, at both levels; a copy of the patched RTL
+without the ``~reset`` term of the gate fails ``events +start=clockless``
+and ``idle_reset``. The parts that release 1.2 had give the same symbols
+and AXI responses cycle for cycle (run 016). Verilator starts the RTL's
+registers at 0, so there the power-up and clockless checks pass on the 1.2
+RTL; they act on the sign-off's gate-level runs from random starts. The
+power-up check covers power-up only, not the resets inside the earlier
+parts of the runs, and the valids are sampled a quarter period after each
+edge, so an SDF run with a port delay near the specified 1.0 ns would fail
+some of them while meeting the specification.

@@ -79,6 +79,64 @@ M4. Three things failed on the way and were mended at their cause:
      - 13 nets, 13.5 um
      - 13 nets, 4.3 um
 
+New wiring by net, in um (M2 / M3 / M4; every net also has vias V1 to V3,
+and no new wire on M1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - ``amberjack_meq``
+     - ``amberjack_meq_t12``
+   * - core synchronizer's second stage (``released[1]``, inverted)
+     - ``_010432_`` 0.0 / 1.4 / 5.3
+     - ``_011844_`` 0.1 / 5.3 / 1.9
+   * - core synchronized reset, inverted
+     - ``_010447_`` 0.0 / 2.3 / 8.4
+     - ``_011849_`` 0.0 / 8.8 / 4.1
+   * - ``reset_outputs_core_reset``
+     - 0.0 / 0.1 / 1.5
+     - 1.5 / 0.0 / 0.0
+   * - ``reset_outputs_core_out_of_reset``
+     - 0.0 / 0.0 / 1.0
+     - 0.1 / 0.0 / 0.9
+   * - ``reset_outputs_core_out_of_reset_far``
+     - 0.2 / 38.0 / 59.0
+     - 0.2 / 17.1 / 51.4
+   * - ungated symbol valid (to the NAND2 and the reader buffer)
+     - ``net10344`` 0.2 / 29.0 / 14.1
+     - ``net10465`` 0.2 / 22.2 / 13.6
+   * - ``reset_outputs_sym_valid_n``, ``reset_outputs_sym_valid``
+     - 0.1 / 0.0 / 1.5; 0.1 / 4.7 / 3.6
+     - 0.0 / 0.0 / 1.4; 0.1 / 6.3 / 11.2
+   * - AXI synchronizer's second stage, inverted
+     - ``_010430_`` 0.0 / 0.7 / 1.2
+     - ``_011842_`` 0.4 / 1.8 / 8.1 (branch)
+   * - AXI synchronized reset, inverted
+     - ``_010644_`` 0.0 / 0.8 / 4.2
+     - ``_012068_`` 0.1 / 1.3 / 3.0
+   * - ``reset_outputs_axi_reset``
+     - 0.5 / 0.1 / 1.0
+     - 0.6 / 0.1 / 0.9
+   * - ``reset_outputs_axi_out_of_reset``
+     - 0.6 / 1.2 / 17.9
+     - 0.6 / 4.4 / 20.8
+   * - ungated write response valid
+     - ``net2143`` 0.4 / 1.6 / 9.7
+     - ``net2807`` 0.1 / 1.4 / 15.0
+   * - ``reset_outputs_bvalid_n``, ``reset_outputs_bvalid``
+     - 0.0 / 0.3 / 1.4; 0.0 / 1.4 / 8.3
+     - 0.1 / 0.0 / 1.4; 0.0 / 2.5 / 15.9
+   * - ungated read response valid
+     - ``net10199`` 0.0 / 1.8 / 7.3
+     - ``net2840`` 0.1 / 1.3 / 4.8
+   * - ``reset_outputs_rvalid_n``, ``reset_outputs_rvalid``
+     - 0.0 / 0.1 / 1.3; 0.1 / 1.2 / 7.3
+     - 0.5 / 0.1 / 0.8; 0.1 / 1.2 / 3.2
+
+The other nets that the tables name lose wire only: the used clusters'
+tie nets, and the three port nets at the pins of the old reader buffers.
+
 Trials
 ------
 

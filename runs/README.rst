@@ -180,6 +180,31 @@ one.
      - 0
      - 12,518, 13,912
      - 87,531, 97,121
+   * - 016
+     - b78ba99
+     - 10 and 12
+     - ECO ``reset_outputs`` on the 1.2 layouts: built, trials of frozen,
+       equiv, rtl, structure, crossings, slack, electrical, own checks
+     - +15.7, not read
+     - 0
+     - +6.3, not read
+     - not run
+     - 0 (check_drc)
+     - 12,518, 13,912
+     - 87,531, 97,121
+   * - 017
+     - b78ba99
+     - 10 and 12
+     - release 1.3: ``make signoff RECORD=1`` of both ECO configurations from
+       a clean checkout, SIGNOFF PASS on both, every own check passing;
+       ``--release`` of each at 0e0e545
+     - +15.7, +14.1
+     - 0
+     - +6.3, +6.9
+     - 14, 3 (base layers)
+     - 0
+     - 12,518, 13,912
+     - 87,531, 97,121
 
 Overflow is the global router's count of gcell edges over their full
 capacity after repair, and DRC is the router's and the sign-off deck's
@@ -189,8 +214,9 @@ whole sign-off and every own check from one clean-checkout ``make
 signoff``, run 008 the hand-off views, run 009 the release of 1.0, run 010 the trial
 placement of the derivative ``amberjack_meq_t12`` at ``TAPS = 12``, run
 011 its sign-off, run 012 the release of 1.1, run 013 the spare cells,
-decap and committed views of release 1.2 run 014 the whole sign-off of
-those layouts and run 015 the release of 1.2. Cell area in run 006 is the
+decap and committed views of release 1.2, run 014 the whole sign-off of
+those layouts, run 015 the release of 1.2, run 016 the metal-only fix ``reset_outputs``
+of release 1.3 with its trials and run 017 the release of 1.3. Cell area in run 006 is the
 flow's count, without taps; the other rows give sign-off's.
 
 RTL freeze
@@ -200,4 +226,8 @@ The RTL was frozen at commit 2a1e9c9, the last RTL change (``TAPS`` set to
 10). The runs since then changed no RTL file; the derivative added only its
 wrapper, ``rtl/derivatives/amberjack_meq_t12.sv``, which sets ``TAPS = 12``
 on the frozen block. A later RTL change needs a reason from a report, a
-review or a failing test.
+review or a failing test. Release 1.3 changes no file of ``rtl/`` either:
+its RTL change, the port valids held low in reset (reason: the power-up
+fault of run 014 and the AMBA AXI protocol's rule for valids in reset), is
+the patch ``eco/reset_outputs/rtl.patch``, applied to a copy in the build
+folder, and a later all-layer revision applies it to ``rtl/``.
