@@ -205,6 +205,9 @@ flow's timer with extracted parasitics, ``func`` mode):
    * - synchronizer second stage to third (hold)
      - +20.6 ps (AXI), +22.3 ps (core)
      - +27.2 ps (AXI), +25.2 ps (core)
+   * - synchronized resets, inverted, to their earlier readers (hold)
+     - +32.5 ps (AXI), +27.6 ps (core)
+     - +30.6 ps (AXI), +16.6 ps (core)
 
 Testbench
 ---------
