@@ -99,12 +99,9 @@ $(FLOW_DIR)/5_place.png: $(FLOW_DIR)/5_place.def flow/picture.tcl
 # the placed design by default; make signoff gives the finished layout and its chain record
 CHECK_DEF ?= $(FLOW_DIR)/5_place.def
 CHECK_CHAINS ?= $(FLOW_DIR)/scan_chains.tsv
-# an ECO's patch table names the spare pins that its layout may take off their tie nets
-CHECK_PATCH ?=
 check-floorplan:
 	@test -f $(CHECK_DEF) || { echo "no layout $(CHECK_DEF)"; exit 1; }
-	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --netlist $(NETLIST) --chains $(CHECK_CHAINS) \
-	    $(if $(CHECK_PATCH),--patch $(CHECK_PATCH))
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --netlist $(NETLIST) --chains $(CHECK_CHAINS)
 
 # setup slack of every functional endpoint of the placement, and a comparison endpoint by endpoint
 # with the placement of amberjack_meq, or with BASE_ODB, a placed database of the same level such as
@@ -141,7 +138,6 @@ early: $(FLOW_DIR)/5_place.def
 include tools/backend.mk
 include tools/checks.mk
 include tools/mutant_proofs.mk
-include tools/eco.mk
 
 .PHONY: macro-views vectors route-check ci ci-function ci-level side-by-side level-dir signoff signoff-level layout \
     final-floorplan layout-picture handoff-views decap-trial spare-table spare-tables
@@ -163,11 +159,9 @@ route-check: $(BACKEND_DIR)/final.odb
 
 # the test command, for both levels side by side, each in its own log: the RTL and its testbench,
 # the flow at full size to the routed layout, the route check, equivalence, the early sign-off on the
-# placement, the floorplan check and the ECO
-# the function checks run on the ECO's patched copy of the RTL and testbench, which release 1.3 signs
-# off; then the ECO on the routed layout and the floorplan check of the fixed layout with its patch table
-ci-function: eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(LEVEL_DIR)/signoff-ci
+# placement and the floorplan check
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(LEVEL_DIR)/signoff-ci
 
 ci-level:
 	$(MAKE) ci-function
@@ -177,8 +171,6 @@ ci-level:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	$(MAKE) eco-layout
-	$(MAKE) check-floorplan CHECK_DEF=$(ECO_FINAL_DEF) CHECK_CHAINS=$(BACKEND_DIR)/scan_chains.tsv CHECK_PATCH=$(ECO_TABLE)
 
 # runs a target for each level side by side, each into its log, then prints each log's end and
 # the exit status; LEVEL_TARGET names the target and LEVEL_LOG the log's name in each level's folder
@@ -211,26 +203,15 @@ ci: macro-views
 # from a clean checkout to GDS and the hand-off views, then the sign-off command and the
 # project's own checks, each in turn whatever the others gave; the summary lists each step with
 # its exit status and wall time; RECORD=1 writes the run's figures to runs/signoff.csv
-# make signoff builds the layouts of SIGNOFF_LEVELS (both levels unless set) side by side, each the
-# finished layout of release 1.2 and the ECO on it, then runs each level's sign-off and own checks one
-# level after the other; the layouts of record are the ECO's, and BASE=1 signs off the 1.2 layouts
+# make signoff builds the layouts of SIGNOFF_LEVELS (both levels unless set) side by side, then runs
+# each level's sign-off and own checks one level after the other
 SIGNOFF_LEVELS ?= $(LEVELS)
-OWN_CHECKS := equiv scan-sim xcheck vt-share route-check clock-report enable-report final-floorplan views-check \
-    hold-report path-report
-ifeq ($(BASE),1)
-SIGNOFF_CONFIG = signoff/$(TOP).toml
-SIGNOFF_CHECK_ARGS =
-SIGNOFF_CHECKS = $(OWN_CHECKS)
-else
-SIGNOFF_CONFIG = $(ECO_CONFIG)
-SIGNOFF_CHECK_ARGS = $(ECO_CHECK_ARGS)
-SIGNOFF_CHECKS = eco-base $(ECO_OWN_CHECKS)
-endif
-SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
-SIGNOFF_OUT = build/signoff/$(SIGNOFF_NAME)
-SIGNOFF_SUMMARY = $(LEVEL_DIR)/signoff-summary.txt
-SIGNOFF_LOG = $(LEVEL_DIR)/signoff-run.log
+SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_SUMMARY := $(LEVEL_DIR)/signoff-summary.txt
+SIGNOFF_LOG := $(LEVEL_DIR)/signoff-run.log
 SIGNOFF_ARGS := $(if $(filter 1,$(RECORD)),--record)
+OWN_CHECKS := equiv scan-sim xcheck vt-share route-check clock-report enable-report final-floorplan views-check \
+    hold-report path-report reset-paths
 signoff:
 	@mkdir -p build
 	@start=$$(date +%s); status=0; \
@@ -247,10 +228,8 @@ signoff:
 	done; \
 	exit $$status
 
-# the finished layout of release 1.2 with its views, then the ECO on it with the fixed layout's views
 layout: macro-views
 	$(MAKE) finish views
-	$(MAKE) eco-build
 
 signoff-level:
 	@mkdir -p $(LEVEL_DIR)
@@ -259,11 +238,11 @@ signoff-level:
 	    printf '%-16s exit %d after %d s\n' $$name $$result $$(($$(date +%s) - begin)) >> $(SIGNOFF_SUMMARY); \
 	    return $$result; }; \
 	step layout $(MAKE) layout || status=1; \
-	run_signoff() { signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG); }; \
+	run_signoff() { signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG); }; \
 	step signoff run_signoff || status=1; \
-	for check in $(SIGNOFF_CHECKS); do step $$check $(MAKE) $(SIGNOFF_CHECK_ARGS) $$check || status=1; done; \
+	for check in $(OWN_CHECKS); do step $$check $(MAKE) $$check || status=1; done; \
 	printf '%-16s exit %d after %d s\n' "make signoff" $$status $$(($$(date +%s) - start)) >> $(SIGNOFF_SUMMARY); \
-	echo "== $(LEVEL): make signoff summary of $(SIGNOFF_CONFIG) ($(SIGNOFF_SUMMARY))"; cat $(SIGNOFF_SUMMARY); \
+	echo "== $(LEVEL): make signoff summary ($(SIGNOFF_SUMMARY))"; cat $(SIGNOFF_SUMMARY); \
 	grep -h '^SIGNOFF' $(SIGNOFF_LOG) | tail -n 1; \
 	exit $$status
 
@@ -286,11 +265,10 @@ decap-trial:
 	@grep -h -E '^eco:' $(DECAP_TRIAL_DIR)/logs/8_eco.log
 	@grep -h -A 4 '^after the ECO' $(DECAP_TRIAL_DIR)/logs/8_eco.log
 
-# spare cell and decap tables of the layout of record, one document for each level
-# of the fixed layout of the ECO, with the spares that its patch table uses
+# spare cell and decap tables of the finished layout, one document for each level
 spare-table:
-	@test -f $(ECO_FINAL_DEF) || { echo "no fixed layout $(ECO_FINAL_DEF)"; exit 1; }
-	python3 scripts/spare_table.py --def $(ECO_FINAL_DEF) --patch $(ECO_TABLE) --out doc/spares_$(LEVEL).rst
+	@test -f $(FINAL_DEF) || { echo "no finished layout $(FINAL_DEF)"; exit 1; }
+	python3 scripts/spare_table.py --def $(FINAL_DEF) --out doc/spares_$(LEVEL).rst
 
 spare-tables:
 	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level spare-table || exit 1; done

@@ -33,7 +33,7 @@
       "+test=gaps +seed=1",
       "+test=gaps +seed=2",
       "+test=registers",
-      "+test=events",
+      "+test=events +start=clockless",
       "+test=valid",
       "+test=core_reset",
       "+test=axi_reset",

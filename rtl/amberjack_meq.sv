@@ -38,18 +38,33 @@ module amberjack_meq #(
   // resets
   logic reset;
   logic axi_reset;
+  logic core_out_of_reset;
+  logic axi_out_of_reset;
 
   meq_sync u_core_sync (
     .clk          (clk),
     .reset_n_async(rst_n),
-    .reset        (reset)
+    .reset        (reset),
+    .out_of_reset (core_out_of_reset)
   );
 
   meq_sync u_axi_sync (
     .clk          (aclk),
     .reset_n_async(aresetn),
-    .reset        (axi_reset)
+    .reset        (axi_reset),
+    .out_of_reset (axi_out_of_reset)
   );
+
+  // output valids
+  // Only the port copies are held low in reset. The register file and the AXI engine read the
+  // internal signals, so no register's next state depends on the gate.
+  logic symbol_valid;
+  logic write_response_valid;
+  logic read_response_valid;
+
+  assign sym_valid    = symbol_valid & core_out_of_reset;
+  assign s_axi_bvalid = write_response_valid & axi_out_of_reset;
+  assign s_axi_rvalid = read_response_valid & axi_out_of_reset;
 
   // register file outputs
   logic       freeze;
@@ -284,7 +299,7 @@ module amberjack_meq #(
     .z_q         (z_q),
     .d_i         (d_i),
     .d_q         (d_q),
-    .sym_valid   (sym_valid),
+    .sym_valid   (symbol_valid),
     .sym_data    (sym_data)
   );
 
@@ -303,14 +318,14 @@ module amberjack_meq #(
     .s_axi_wvalid   (s_axi_wvalid),
     .s_axi_wready   (s_axi_wready),
     .s_axi_bresp    (s_axi_bresp),
-    .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_bvalid   (write_response_valid),
     .s_axi_bready   (s_axi_bready),
     .s_axi_araddr   (s_axi_araddr),
     .s_axi_arvalid  (s_axi_arvalid),
     .s_axi_arready  (s_axi_arready),
     .s_axi_rdata    (s_axi_rdata),
     .s_axi_rresp    (s_axi_rresp),
-    .s_axi_rvalid   (s_axi_rvalid),
+    .s_axi_rvalid   (read_response_valid),
     .s_axi_rready   (s_axi_rready),
     .ready          (ready),
     .running        (running),
@@ -330,7 +345,7 @@ module amberjack_meq #(
     .tap_done_fir   (tap_done_fir),
     .tap_done_lane  (tap_done_lane),
     .tap_done_data  (tap_done_data),
-    .symbol_pulse   (sym_valid),
+    .symbol_pulse   (symbol_valid),
     .missed_pulse   (missed_pulse),
     .overrun_pulse  (overrun_pulse)
   );

@@ -1,7 +1,8 @@
 module meq_sync (
   input  logic clk,
   input  logic reset_n_async,
-  output logic reset
+  output logic reset,
+  output logic out_of_reset
 );
 
   logic [1:0] released;
@@ -20,5 +21,9 @@ module meq_sync (
     settle <= ~released[1];
     reset  <= settle;
   end
+
+  // Low from the asynchronous assertion until the last plain stage has released the logic. Port
+  // copies of outputs are gated with it, so that they are low in reset with or without a clock.
+  assign out_of_reset = released[1] & ~reset;
 
 endmodule

@@ -188,12 +188,9 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the floorplan utilization")
     parser.add_argument("--chains", required=True, help="scan chain record of the stitching step")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--patch", help="patch table of a metal-only ECO, whose spare pins it lists are held to the table "
-                        "instead of the tie and open-output rules")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    patch = read_patch(args.patch) if args.patch else None
     directions = {}
     sizes, lef_pins, classes = read_lef(kit_lefs(settings), directions)
     design = read_def(args.def_file)
@@ -386,7 +383,7 @@ def main():
     chained = check_chains(result, design, settings, args.chains, wiring)
 
     # spare cells
-    check_spares(result, design, settings, sizes, directions, classes, wiring, chained, patch)
+    check_spares(result, design, settings, sizes, directions, classes, wiring, chained)
 
     print(f"{'FAILED' if result.failures else 'PASSED'}: {result.failures} check(s) failed")
     return 1 if result.failures else 0
@@ -721,40 +718,7 @@ def listed(items, count=4):
     return ", ".join(items[:count]) + (f" and {len(items) - count} more" if len(items) > count else "")
 
 
-PATCH_HEADER = ["instance", "pin", "net_before", "net_after"]
-
-
-def read_patch(path):
-    """Rows of a patch table as {(instance, pin): (net_before, net_after, line number)}, names
-    without escapes and None for no net."""
-    rows = {}
-    header = None
-    for number, line in enumerate(open(path), 1):
-        line = line.rstrip("\n")
-        if not line.strip() or line.startswith("#"):
-            continue
-        fields = line.split("\t")
-        if header is None:
-            header = fields
-            if fields != PATCH_HEADER:
-                raise SystemExit(f"{path}:{number}: header is not {' '.join(PATCH_HEADER)}")
-            continue
-        if len(fields) != 4 or not all(f.strip() for f in fields):
-            raise SystemExit(f"{path}:{number}: not four tab-separated fields: {line}")
-        inst, pin, before, after = (plain(f.strip()) for f in fields)
-        if (inst, pin) in rows:
-            raise SystemExit(f"{path}:{number}: {inst}/{pin} is listed twice")
-        rows[(inst, pin)] = (None if before == "-" else before, None if after == "-" else after, number)
-    if not rows:
-        raise SystemExit(f"{path}: no rows")
-    return rows
-
-
-def net_name(net):
-    return "-" if net is None else net
-
-
-def check_spares(result, design, settings, sizes, directions, classes, wiring, chained, patch=None):
+def check_spares(result, design, settings, sizes, directions, classes, wiring, chained):
     units = design["units"]
     components = design["components"]
     nets = design["nets"]
@@ -825,9 +789,6 @@ def check_spares(result, design, settings, sizes, directions, classes, wiring, c
 
     tie_nets = {net for net in nets if (wiring.driver_master(net) or "").startswith(("TIEHI", "TIELO"))}
     inputs, ties, gates, flops, outputs = [], [], [], [], []
-    patch = patch or {}
-    # tied inputs and open outputs, with their net under the spare rules
-    movable = {}
     for cluster, content in sorted(clusters.items()):
         cells = content["cells"]
         # a cluster short of a cell has failed the mix already
@@ -846,18 +807,9 @@ def check_spares(result, design, settings, sizes, directions, classes, wiring, c
                 wanted = {}
             else:
                 wanted = {pin: high if cell in SPARE_HIGH else low for pin, way in pins.items() if way == "INPUT"}
-                for pin, way in pins.items():
-                    if way == "OUTPUT":
-                        movable[(inst, pin)] = None
-                        if (inst, pin) not in patch and net_of.get((inst, pin)) is not None:
-                            outputs.append(f"{inst}/{pin}")
+                outputs += [f"{inst}/{pin}" for pin, way in pins.items()
+                            if way == "OUTPUT" and net_of.get((inst, pin)) is not None]
             for pin, net in wanted.items():
-                movable[(inst, pin)] = net
-                if (inst, pin) in patch:
-                    net = patch[(inst, pin)][1]
-                    if net in expected:
-                        expected[net].add((inst, pin))
-                    continue
                 expected[net].add((inst, pin))
                 if net_of.get((inst, pin)) != net:
                     inputs.append(f"{inst}/{pin} on {net_of.get((inst, pin))}")
@@ -871,8 +823,7 @@ def check_spares(result, design, settings, sizes, directions, classes, wiring, c
             gates.append(f"{gate}/CLK on {clock}")
         if not from_port(net_of.get((gate, "SE")), "scan_en"):
             gates.append(f"{gate}/SE on {net_of.get((gate, 'SE'))}")
-        movable[(gate, "GCLK")] = None
-        if (gate, "GCLK") not in patch and net_of.get((gate, "GCLK")) is not None:
+        if net_of.get((gate, "GCLK")) is not None:
             gates.append(f"{gate}/GCLK on {net_of.get((gate, 'GCLK'))}")
         for cell in SPARE_FLOPS:
             flop = cells[cell]
@@ -890,8 +841,6 @@ def check_spares(result, design, settings, sizes, directions, classes, wiring, c
     result.check(not gates, "spare clock gates on clk and scan_en, with their outputs open", listed(gates))
     result.check(not flops, "spare flops on clk, on scan_en and on the scan chains", listed(flops))
     result.check(not outputs, "spare logic outputs open", listed(outputs))
-    if patch:
-        check_patch(result, design, directions, set(spares), movable, patch)
 
     # unit regions
     regions = unit_regions(design, settings, sizes, classes)
@@ -941,60 +890,6 @@ def check_spares(result, design, settings, sizes, directions, classes, wiring, c
     print(f"      spares: {len(clusters)} clusters, {len(spares)} cells, {area:.1f} um2, "
           f"{100 * len(spares) / max(logic, 1):.2f}% of {logic} logic cells, "
           f"{fast} SLVT ({100 * fast / max(len(spares), 1):.1f}% of the spares)")
-
-
-def check_patch(result, design, directions, spares, movable, patch):
-    """Every row of the patch table on its new net alone; spare rows name a tied input or an open
-    output of a spare cell, and their old net is the one that the spare rules give."""
-    components = design["components"]
-    on_nets = defaultdict(set)
-    for net, connections in design["nets"].items():
-        for connection in connections:
-            if connection in patch:
-                on_nets[connection].add(net)
-
-    def fault(inst, pin, before, after):
-        master = components.get(inst, {}).get("master")
-        spare = inst in spares
-        if inst.startswith("spare_") and not spare:
-            return "names no spare cell of the DEF"
-        if master is None:
-            return "names no instance of the DEF"
-        if pin not in directions.get(master, {}):
-            return f"names no signal pin of {master}"
-        if spare and (inst, pin) not in movable:
-            return "is no tied input or open output of a spare cell"
-        if spare and before != movable[(inst, pin)]:
-            return f"was on {net_name(movable[(inst, pin)])} by the spare rules, not on {net_name(before)}"
-        if spare and after is None and directions[master][pin] == "INPUT":
-            return "leaves a spare input open"
-        found = on_nets.get((inst, pin), set())
-        if found != ({after} if after else set()):
-            return f"is on {', '.join(sorted(found)) or '-'}, not on {net_name(after)}"
-        return None
-
-    rows = {"spare": [], "other": []}
-    wrong = {"spare": [], "other": []}
-    for (inst, pin), (before, after, number) in sorted(patch.items(), key=lambda item: item[1][2]):
-        kind = "spare" if inst in spares or inst.startswith("spare_") else "other"
-        rows[kind].append((inst, pin))
-        problem = fault(inst, pin, before, after)
-        if problem:
-            wrong[kind].append(f"line {number} {inst}/{pin} {problem}")
-
-    cells = sorted({inst for inst, _ in rows["spare"] if inst in spares})
-    good = len(rows["spare"]) - len(wrong["spare"])
-    result.check(not wrong["spare"], "spare pins used by the patch table",
-                 f"{good} of {len(rows['spare'])} on their new nets, in {len(cells)} spare cells"
-                 + (", " + listed(wrong["spare"]) if wrong["spare"] else ""))
-    good = len(rows["other"]) - len(wrong["other"])
-    result.check(not wrong["other"], "other pins moved by the patch table",
-                 f"{good} of {len(rows['other'])} on their new nets"
-                 + (", " + listed(wrong["other"]) if wrong["other"] else ""))
-    for inst in cells:
-        pins = ", ".join(f"{pin} {net_name(patch[(inst, pin)][0])} to {net_name(patch[(inst, pin)][1])}"
-                         for cell, pin in rows["spare"] if cell == inst)
-        print(f"      {inst} ({components[inst]['master']}): {pins}")
 
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN", "rd_out", "rdata_out"}

@@ -8,9 +8,8 @@ import sys
 import textwrap
 from collections import Counter, defaultdict
 
-from check_floorplan import (centre, cell_box, clip, kit_lefs, macro_box, net_name, overlaps, read_def, read_lef,
-                             read_patch, read_settings, region_of, region_title, spare_clusters, spare_mix,
-                             unit_regions)
+from check_floorplan import (centre, cell_box, clip, kit_lefs, macro_box, overlaps, read_def, read_lef,
+                             read_settings, region_of, region_title, spare_clusters, unit_regions)
 from vt_share import flavour
 
 
@@ -52,74 +51,11 @@ def table(header, rows):
     return lines
 
 
-def display_path(path):
-    shown = os.path.relpath(path)
-    return os.path.basename(path) if shown.startswith("..") else shown
-
-
-def patch_use(path, def_file, design, clusters):
-    """The spare cells of a patch table as {instance: [(pin, net before, net after)]}; every row on a
-    spare cell must name one of the DEF and stand on its new net there."""
-    patch = read_patch(path)
-    spares = {inst for c in clusters.values() for inst in c["cells"].values()}
-    found = defaultdict(set)
-    for net, connections in design["nets"].items():
-        for connection in connections:
-            if connection in patch:
-                found[connection].add(net)
-    used = defaultdict(list)
-    for (inst, pin), (before, after, number) in sorted(patch.items(), key=lambda item: item[1][2]):
-        if inst not in spares:
-            if inst.startswith("spare_"):
-                sys.exit(f"{path}:{number}: {inst} is no spare cell of {def_file}")
-            continue
-        if found[(inst, pin)] != ({after} if after else set()):
-            sys.exit(f"{path}:{number}: {inst}/{pin} is on {', '.join(sorted(found[(inst, pin)])) or '-'} "
-                     f"in {def_file}, not on {net_name(after)}")
-        used[inst].append((pin, before, after))
-    if not used:
-        sys.exit(f"{path}: no row names a spare cell")
-    return used
-
-
-def patch_section(path, settings, components, clusters, used):
-    kinds = spare_mix(settings)
-    cell_of = {inst: (name, cell) for name, c in clusters.items() for cell, inst in c["cells"].items()}
-    total = sum(len(c["cells"]) for c in clusters.values())
-    touched = {cell_of[inst][0] for inst in used}
-    kind_rows = []
-    for cell, master in kinds.items():
-        count = sum(1 for c in clusters.values() if cell in c["cells"])
-        taken = sum(1 for inst in used if cell_of[inst][1] == cell)
-        kind_rows.append([cell, master, count, taken, count - taken])
-    kind_rows.append(["total", "spare mix", total, len(used), total - len(used)])
-    pin_rows = []
-    for inst in sorted(used, key=lambda inst: cell_of[inst]):
-        cluster, cell = cell_of[inst]
-        for pin, before, after in used[inst]:
-            pin_rows.append([cluster, cell, components[inst]["master"], pin, before or "open", after or "open"])
-    return [
-        "Spare cells used",
-        "----------------",
-        "",
-        textwrap.fill(f"The metal-only ECO of the patch table {display_path(path)} uses {len(used)} of the {total} "
-                      f"spare cells, in {len(touched)} clusters, and leaves {total - len(used)} free. The used column "
-                      "of the cluster table counts the cells that it takes from each cluster.", 79,
-                      break_on_hyphens=False),
-        "",
-        *table(["cell", "master", "spares", "used", "free"], kind_rows),
-        "",
-        *table(["cluster", "cell", "master", "pin", "net before", "net after"], pin_rows),
-        "",
-    ]
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="finished DEF")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--out", required=True, help="reStructuredText file to write")
-    parser.add_argument("--patch", help="patch table of a metal-only ECO, whose spare cells are marked as used")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -199,22 +135,20 @@ def main():
     rows = [[group_title(g), *figures(members[g], cluster_count[g])] for g in order]
     rows.append(["total", *figures([n for n, _ in regions], len(clusters))])
 
-    used = patch_use(args.patch, args.def_file, design, clusters) if args.patch else None
     cluster_rows = []
     for name in sorted(clusters):
         box = clusters[name]["box"]
         cluster_rows.append([name, region_title(cluster_region[name]), f"{box[0] / units:.3f}", f"{box[1] / units:.3f}",
                              len(clusters[name]["cells"])])
-        if used is not None:
-            cluster_rows[-1].append(sum(1 for inst in clusters[name]["cells"].values() if inst in used))
 
-    source = display_path(args.def_file)
+    source = os.path.relpath(args.def_file)
+    if source.startswith(".."):
+        source = os.path.basename(args.def_file)
     design_name = re.search(r"^DESIGN (\S+) ;", open(args.def_file).read(4096), re.M)
     title = f"Spare cells and decaps of {design_name.group(1) if design_name else source}"
     cells_each = Counter(len(c["cells"]) for c in clusters.values())
     lines = [
-        f".. generated by scripts/spare_table.py from {source}"
-        + (f" and {display_path(args.patch)}" if args.patch else "") + "; do not edit",
+        f".. generated by scripts/spare_table.py from {source}; do not edit",
         "",
         title,
         "=" * len(title),
@@ -238,16 +172,13 @@ def main():
         "Clusters",
         "--------",
         "",
-        *table(["cluster", "unit region", "x (um)", "y (um)", "cells"] + (["used"] if used is not None else []),
-               cluster_rows),
+        *table(["cluster", "unit region", "x (um)", "y (um)", "cells"], cluster_rows),
         "",
     ]
-    if used is not None:
-        lines += patch_section(args.patch, settings, components, clusters, used)
     with open(args.out, "w") as out:
         out.write("\n".join(lines))
     print(f"wrote {args.out}: {len(clusters)} clusters, {sum(spares.values())} spare cells, "
-          f"{sum(decaps.values())} decaps" + (f", {len(used)} spare cells used by the patch table" if used else ""))
+          f"{sum(decaps.values())} decaps")
 
 
 if __name__ == "__main__":
