@@ -140,6 +140,7 @@ include tools/checks.mk
 include tools/mutant_proofs.mk
 
 .PHONY: macro-views vectors route-check ci ci-function ci-level side-by-side level-dir signoff signoff-level layout \
+    power-breakdown power-breakdown-test \
     final-floorplan layout-picture handoff-views decap-trial spare-table spare-tables
 
 # memory views without internal power, read by sign-off
@@ -172,6 +173,16 @@ ci-level:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
+# sign-off power by unit, clock gate and register group, from a sign-off output folder (that of
+# make signoff unless POWER_OUT names another), and the breakdown's own cases
+POWER_OUT ?= build/signoff/$(TOP)
+POWER_TABLES ?= $(LEVEL_DIR)/power-breakdown.rst
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_OUT) --out $(POWER_TABLES)
+
+power-breakdown-test:
+	bash tests/cases/power/run.sh
+
 # runs a target for each level side by side, each into its log, then prints each log's end and
 # the exit status; LEVEL_TARGET names the target and LEVEL_LOG the log's name in each level's folder
 LEVEL_TARGET ?= ci-level
@@ -197,7 +208,7 @@ side-by-side:
 level-dir:
 	@echo $(LEVEL_DIR)
 
-ci: macro-views
+ci: macro-views power-breakdown-test
 	$(MAKE) side-by-side LEVEL_TARGET=ci-level LEVEL_LOG=ci.log
 
 # from a clean checkout to GDS and the hand-off views, then the sign-off command and the
