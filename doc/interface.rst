@@ -89,7 +89,8 @@ The AXI ports are ``s_axi_awaddr[7:0]``, ``s_axi_awvalid``, ``s_axi_awready``,
 Sample input
 ~~~~~~~~~~~~
 
-All three inputs are registered at the port in every cycle. The
+``smp_valid`` and ``smp_en`` are registered at the port in every cycle, and
+``smp_data`` in every cycle in which ``smp_valid`` is high. The
 interpolator sends one pair per symbol, on average once every 16 enabled
 cycles, and may send it in any cycle, enabled or not. It drives ``smp_en``
 low in each cycle in which it has no symbol to give, and the datapath then

@@ -354,11 +354,12 @@ none coincide.
 Input and frame alignment
 -------------------------
 
-``smp_valid``, ``smp_data`` and ``smp_en`` are registered at the port every
-cycle. The registered enable ``en`` holds, during the cycle in which it is
-low, every register, accumulator, loop state and memory of the symbol
-datapath: none of them changes at the end of that cycle. It is not
-pipelined.
+``smp_valid`` and ``smp_en`` are registered at the port every cycle, and
+``smp_data`` in every cycle in which ``smp_valid`` is high. The registered
+pair is read only while the registered valid is high. The registered
+enable ``en`` holds, during the cycle in which it is low, every register,
+accumulator, loop state and memory of the symbol datapath: none of them
+changes at the end of that cycle. It is not pipelined.
 
 The holding register takes the registered pair whenever the registered
 valid is high, whatever the enable, and sets its full flag. At phase 11 of
@@ -444,8 +445,11 @@ first cycle without the synchronized core reset and lasts 32 cycles, which
 do not wait for the enable. In them the scheduler writes identity taps to
 both halves of every tap memory and zeros to every sample memory, one word a
 cycle, so ``READY`` rises 33 cycles after the synchronized reset ends. The
-init counter, the ready and running flags and their copies run on the free
-clock, because init and the start must not wait for the enable. The block is ready when init ends. Until then
+init counter, the ready and running flags and the lanes' copies of the
+init and running flags run on the free clock, because init and the start
+must not wait for the enable. A lane's copy of the init address is read
+only during init, and it is clocked only in reset, during init and in the
+cycle before init. The block is ready when init ends. Until then
 ``smp_valid`` is ignored, ``sym_valid`` is low and the AXI port accepts no
 transfer.
 
@@ -524,6 +528,35 @@ register group with nothing to initialize takes init like reset, so that a
 gate opened by init loads no value from the idle pipeline. The tap and
 sample memories are clocked through gates of the same kind, and their
 write enables are low during reset.
+
+The register groups below change rarely and are clocked through gates of
+their own, only in the cycles given in the table. The register file is
+not held by the registered enable, and its ``s_axi_rdata`` register is
+gated on ``aclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - registers
+     - clocked when
+   * - port register of ``smp_data``
+     - ``smp_valid`` is high at the port
+   * - init address copy of each lane
+     - reset, init and the cycle before init
+   * - readback completion data of the scheduler
+     - an enabled cycle with a completion from a lane or the enabled cycle
+       after it, reset, init
+   * - ``SYMBOLS`` counter
+     - a symbol is presented, reset
+   * - ``EVENTS`` counters
+     - a missed or overwritten pair, a write to ``EVENTS``, reset
+   * - ``TAP_I`` and ``TAP_Q``
+     - the pending readback completes and no new one starts, reset
+   * - answer of the register file to an access
+     - the register file acts on an access
+   * - ``s_axi_rdata``
+     - a read ends
 
 Test
 ----

@@ -310,6 +310,7 @@ module amberjack_meq #(
     .reset          (reset),
     .aclk           (aclk),
     .areset         (axi_reset),
+    .test_enable    (scan_en),
     .s_axi_awaddr   (s_axi_awaddr),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),

@@ -30,6 +30,7 @@ module meq_input #(
 
   // port registers and enable copies
   logic         en;
+  logic         data_clk;
   logic [159:0] data;
 
   always_ff @(posedge clk) begin
@@ -37,7 +38,6 @@ module meq_input #(
       valid <= 1'b0;
     else
       valid <= smp_valid;
-    data <= smp_data;
     en <= smp_en;
     lane_en <= {TAPS{smp_en}};
     sched_en <= smp_en;
@@ -45,6 +45,18 @@ module meq_input #(
     pll_en <= {4{smp_en}};
     output_en <= smp_en;
   end
+
+  // pair register, read only behind the registered valid
+  // smp_valid drives this enable straight from the port, which its 300 ps input budget allows
+  meq_icg u_data_gate (
+    .clk        (clk),
+    .enable     (smp_valid),
+    .test_enable(test_enable),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge data_clk)
+    data <= smp_data;
 
   // holding register
   logic         load;

@@ -44,13 +44,26 @@ module meq_lane #(
   // scheduler copies, on the free clock like their originals
   logic       running;
   logic       initializing;
-  logic [4:0] init_address;
 
   always_ff @(posedge clk) begin
     running <= running_next;
     initializing <= init_next;
-    init_address <= init_address_next;
   end
+
+  // init address copy
+  // Outside init and reset it already holds its next value, zero, and it is read only during init.
+  logic       init_address_clk;
+  logic [4:0] init_address;
+
+  meq_icg u_init_address_gate (
+    .clk        (clk),
+    .enable     (init_next | initializing | reset),
+    .test_enable(test_enable),
+    .gated_clk  (init_address_clk)
+  );
+
+  always_ff @(posedge init_address_clk)
+    init_address <= init_address_next;
 
   // clock gates
   logic control_clk;

@@ -5,6 +5,8 @@ module meq_regs #(
   input  logic        reset,
   input  logic        aclk,
   input  logic        areset,
+  // tied low where the register file is simulated alone
+  input  logic        test_enable = 1'b0,
 
   input  logic [7:0]  s_axi_awaddr,
   input  logic        s_axi_awvalid,
@@ -136,10 +138,20 @@ module meq_regs #(
       request_data   <= s_axi_wdata;
       request_strobe <= s_axi_wstrb;
     end
-
-    if (finish && !request_write)
-      s_axi_rdata <= done ? done_data : 32'h0;
   end
+
+  // read data
+  logic read_data_clk;
+
+  meq_icg u_read_data_gate (
+    .clk        (aclk),
+    .enable     (finish & ~request_write),
+    .test_enable(test_enable),
+    .gated_clk  (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk)
+    s_axi_rdata <= done ? done_data : 32'h0;
 
   always_ff @(posedge aclk)
     if (areset)
@@ -207,11 +219,20 @@ module meq_regs #(
         done <= 1'b0;
     end
 
-  always_ff @(posedge clk)
-    if (act) begin
-      done_error <= !(|request_select) || lane_error;
-      done_data  <= read_value;
-    end
+  // answer to the access
+  logic done_data_clk;
+
+  meq_icg u_done_data_gate (
+    .clk        (clk),
+    .enable     (act),
+    .test_enable(test_enable),
+    .gated_clk  (done_data_clk)
+  );
+
+  always_ff @(posedge done_data_clk) begin
+    done_error <= !(|request_select) || lane_error;
+    done_data  <= read_value;
+  end
 
   // settings
   always_ff @(posedge clk)
@@ -258,8 +279,6 @@ module meq_regs #(
       tap_valid   <= 1'b0;
       tap_fir     <= 4'h0;
       tap_lane    <= 4'h0;
-      tap_i       <= 23'h0;
-      tap_q       <= 23'h0;
     end else if (start_readback) begin
       tap_request <= 1'b1;
       tap_valid   <= 1'b0;
@@ -269,15 +288,41 @@ module meq_regs #(
     end else if (capture) begin
       tap_request <= 1'b0;
       tap_valid   <= 1'b1;
-      tap_i       <= tap_done_data[22:0];
-      tap_q       <= tap_done_data[45:23];
+    end
+
+  // captured tap, loaded by a capture that no new readback overrides
+  logic tap_data_clk;
+
+  meq_icg u_tap_data_gate (
+    .clk        (clk),
+    .enable     ((capture & ~start_readback) | reset),
+    .test_enable(test_enable),
+    .gated_clk  (tap_data_clk)
+  );
+
+  always_ff @(posedge tap_data_clk)
+    if (reset) begin
+      tap_i <= 23'h0;
+      tap_q <= 23'h0;
+    end else begin
+      tap_i <= tap_done_data[22:0];
+      tap_q <= tap_done_data[45:23];
     end
 
   // counters
-  always_ff @(posedge clk)
+  logic symbols_clk;
+
+  meq_icg u_symbols_gate (
+    .clk        (clk),
+    .enable     (symbol_pulse | reset),
+    .test_enable(test_enable),
+    .gated_clk  (symbols_clk)
+  );
+
+  always_ff @(posedge symbols_clk)
     if (reset)
       symbols <= 32'h0;
-    else if (symbol_pulse)
+    else
       symbols <= symbols + 32'h1;
 
   // A write clears the bytes it enables, and an event in the same cycle is
@@ -295,10 +340,19 @@ module meq_regs #(
   endfunction
 
   logic [3:0] events_clear;
+  logic       events_clk;
 
   assign events_clear = (write_access && request_select[EVENTS]) ? request_strobe : 4'h0;
 
-  always_ff @(posedge clk)
+  // Both counters share the gate. One that has neither an event nor a clear keeps its value.
+  meq_icg u_events_gate (
+    .clk        (clk),
+    .enable     (missed_pulse | overrun_pulse | (|events_clear) | reset),
+    .test_enable(test_enable),
+    .gated_clk  (events_clk)
+  );
+
+  always_ff @(posedge events_clk)
     if (reset) begin
       missed  <= 16'h0;
       overrun <= 16'h0;

@@ -214,8 +214,22 @@ module meq_sched #(
       done_valid <= done_any;
     tap_done_fir <= done_fir;
     tap_done_lane <= done_lane;
-    tap_done_data <= done_data;
   end
+
+  // completion data
+  // The lanes drive zero data outside a completion, so the word changes only at a completion
+  // and at the enabled cycle after it, where done_valid opens the gate to clear the word.
+  logic tap_done_clk;
+
+  meq_icg u_tap_done_gate (
+    .clk        (clk),
+    .enable     ((en & (done_any | done_valid)) | reset | initializing),
+    .test_enable(test_enable),
+    .gated_clk  (tap_done_clk)
+  );
+
+  always_ff @(posedge tap_done_clk)
+    tap_done_data <= done_data;
 
   assign tap_done = done_valid & en;
 
