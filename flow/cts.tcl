@@ -82,9 +82,18 @@ foreach inst [$block getInsts] {
 # clock trees
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set delay_buffer BUFx4_ASAP7_75t_L
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $clock_buffers \
+# the root cell serves every tree, the gated ones too, so it is a leaf's size; a BUFx24 there drove
+# about 15 sinks behind each of 222 clock gates (run 018); the ports' own roots are then sized up
+clock_tree_synthesis -root_buf BUFx8_ASAP7_75t_L -buf_list $clock_buffers \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
     {*}[flow_setting CTS_TOOL_ARGS ""]
+foreach clock [all_clocks] {
+    set port [lindex [get_property $clock sources] 0]
+    foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+        set cell [get_property $pin instance]
+        if {[get_property $cell is_buffer]} { replace_cell $cell BUFx24_ASAP7_75t_L }
+    }
+}
 estimate_parasitics -placement
 
 # clocks without a tree
