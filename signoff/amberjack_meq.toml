@@ -2,6 +2,19 @@ include = "signoff/amberjack_meq.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
 
+# release 1.4: the workload's power at most 92% of release 1.3's, for at most about 5 ps of its setup margin
+[[goal]]
+figure = "power_mw"
+max = 80.4
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
 # a trial judges another layout with -D layout_def=PATH
 [vars]
 layout_def = "build/final/amberjack_meq.def"
