@@ -303,3 +303,83 @@ configuration that includes the locked limits, setup of the new
 ``sym_valid`` path at SS with SLVT spare buffers, hold of the new paths at
 FF, spare clusters near the ``sym_valid`` port buffer and near the AXI pins,
 and clears applied from power-on in gate-level runs.
+
+Release 1.4
+-----------
+
+The plan's section on power recovery in an all-layer revision (the metal
+fix of release 1.3 folded into the RTL, the testbench locked, the workload's
+power brought to 92% of release 1.3's) was reviewed by reading, with the
+statement of work and the whole plan, before the work began. Findings K1 to
+K5 and the test or run that covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 25 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The power goal sits in each level's configuration, so a revision
+       that misses it after three attempts has no signed-off layout, and
+       after the fold main can no longer build the fixed layout of release
+       1.3 to release instead.
+     - high
+     - A missed goal stays in ``signoff/pending`` with its best figure and
+       cause; release 1.4 goes on from the best routed database that meets
+       every locked limit, and the README says that release 1.3 stays the
+       signed-off release of record.
+     - The release run's verdict and the README's status and open items;
+       the rebuild of release 1.3 from its own commit (run 018).
+   * - K2
+     - Steps judged by the flow's own power report disagree with
+       ``power_mw``: the kit's memory views carry internal power that
+       sign-off replaces by the specified 2.5 and 1.0 mW, a placed database
+       has no clock tree, and a report at SS gives less dynamic and far more
+       leakage power than TT.
+     - medium
+     - Every step is kept or dropped on a routed database by ``signoff run
+       --only power`` in its own output folder; decap stays as release 1.2
+       set it.
+     - The before-and-after table of ``power_mw``, its split and the units
+       for each step (run 019).
+   * - K3
+     - With the testbench locked first, applying the testbench patch again
+       in the fold fails, and a sign-off of an older release's commit
+       beside the new lock fails its lock item.
+     - medium
+     - The fold takes ``tb/`` from the lock and applies the RTL patch
+       alone; release 1.3 is rebuilt once from its commit after the lock.
+     - The rebuild's DEF digests, equal to run 017's, and the lock item of
+       the old commit's sign-off (run 018).
+   * - K4
+     - A slack-driven downsizing or threshold pass sees unbounded slack on
+       the spare cells and would take the SLVT half that a metal fix needs;
+       taking the spare flip-flops off the clock stops the scan chains.
+     - medium
+     - Spare cells, their gates and clock connections are left out of
+       every step: the power recovery passes over every ``spare_*`` cell
+       and every cell that drives a clock net, and the clock tree change
+       keeps the spares as the tree of release 1.2 had them.
+     - The floorplan check of the spare mix, ties and reach on the
+       finished layouts, the scan shift through every chain and sign-off's
+       constrained check (make signoff of release 1.4).
+   * - K5
+     - With a locked pending row ``*``, a step that breaks bit-exactness
+       (a new gate on a register without its reset term) could be listed
+       and land.
+     - medium
+     - A step lands only when every run of the locked bench passes on the
+       RTL and both netlists of each level; each new gate's enable holds
+       the reset and clear terms of its register.
+     - CI's bench on the RTL at every landing, the sign-off's gate-level
+       runs of both netlists, and the lockstep comparison of the old and
+       new RTL (run 019).
+
+The review's own arithmetic agrees with the plan's target: the 7.0 mW to
+be saved on ``amberjack_meq`` is 12.4% of the 56.3 mW outside the memories
+and 15% of the 45.5 mW in registers and logic, with the lanes busy in every
+cycle.

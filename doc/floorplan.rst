@@ -140,6 +140,13 @@ edge. The clock gates of the register groups sit at the leaves. ``aclk`` is
 balanced against ``clk`` because the two exchange requests through
 synchronous paths.
 
+Each gated branch is a tree of its own, whose root cell the tree builder
+takes from the same setting as the clock roots. Since release 1.4 that
+cell is a BUFx8, the size of a leaf, as a branch holds about 15 sinks, and
+the roots on the ``clk`` and ``aclk`` pins are replaced by BUFx24 once the
+trees stand. With BUFx24 at all 222 gated roots the clock network of
+``amberjack_meq`` drew 9.85 mW, and 8.64 mW with BUFx8 (run 019).
+
 The memories' clock pins, behind their wrappers' clock gates, hang on the
 register tree rather than a tree of their own. A memory asks for 50 ps of
 hold at every input, where a flip-flop asks for about 5 ps, so after the
@@ -376,6 +383,106 @@ The figures are those of the finished layouts of commit b10e104 (run 014),
 from the tables that ``make spare-tables`` writes, which give them by unit
 region too. The free area is the core less the memories with their halos
 and less every cell but fillers and decaps.
+
+Power
+-----
+
+The block's power at the sustained workload is that of sign-off's power
+check: TT, the workload run on the final netlist, extracted parasitics,
+and each memory at the specified 2.5 mW (register file macro) or 1.0 mW
+(single-port macro) in place of its Liberty internal power.
+``make power-breakdown`` sums the check's ``power/instances.tsv`` by unit
+(``scripts/power_breakdown.py``). Named cells go by their hierarchy, and
+unnamed cells by the registers, memories and clock gates that their
+outputs reach through logic. It also gives the share of registers behind a
+clock gate, each gate's duty and the register groups that load less often
+than their clock pins toggle.
+
+The budget below is that of the folded RTL of release 1.4 through the
+unchanged flow of release 1.3, the baseline of the power work (run 018).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ``amberjack_meq``
+     - ``amberjack_meq_t12``
+   * - total (``power_mw``)
+     - 87.05 mW
+     - 101.21 mW
+   * - memories (macro group)
+     - 31.11 mW
+     - 36.42 mW
+   * - combinational
+     - 27.05 mW
+     - 32.16 mW
+   * - sequential
+     - 19.03 mW
+     - 21.91 mW
+   * - clock network (buffers and gates)
+     - 9.85 mW
+     - 10.72 mW
+   * - internal, switching, leakage
+     - 32.28, 23.64, 2.12 mW (and 29.0 mW of memories)
+     - 37.25, 27.54, 2.43 mW (and 34.0 mW)
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - ``amberjack_meq``
+     - ``amberjack_meq_t12``
+   * - MAC lanes, all
+     - 41.32 mW (3.85 to 4.41 mW a lane)
+     - 49.17 mW (3.77 to 4.41 mW a lane)
+   * - clock tree buffers and gates
+     - 9.85 mW
+     - 10.72 mW
+   * - sum tree
+     - 2.90 mW
+     - 3.25 mW
+   * - input band
+     - 1.42 mW
+     - 1.52 mW
+   * - phase trackers
+     - 1.34 mW
+     - 1.34 mW
+   * - scheduler, register file, output, synchronizers
+     - 0.83 mW
+     - 0.79 mW
+   * - spare cells
+     - 0.35 mW
+     - 0.39 mW
+   * - port buffers
+     - 0.04 mW
+     - 0.04 mW
+
+The lanes hold about 70% of the power outside the memories. In each lane
+the update products (``u_ii`` to ``u_iq``) and their logic draw about
+1.1 mW, the filter products (``m_ii`` to ``m_qi``) about 0.7 mW, and the
+registers of the two pipelines, clocked in every cycle, about 1.25 mW. The
+lanes are busy in every cycle by design, so neither gating nor a choice
+of operand saves much there: synthesis already encodes the sample, which
+holds for four cycles, in radix-4 digits, and a test of a 12 x 10 product
+with the operands swapped gave the same netlist. Of the 10,867 ``clk``
+registers, 10,272 (94.5%) sit behind a clock gate. The register groups
+that are clocked in every cycle but load far less often are the port
+register of ``smp_data`` (0.29 mW of clock pins), the lanes' init
+address copies (0.09 mW), the scheduler's completion word (0.09 mW) and
+the register file's read data, counters and tap words (0.30 mW together);
+the spare flip-flops (0.30 mW) stay on the clock for scan and for metal
+fixes. The clock network's own buffers draw 4.7 mW of internal power, and
+222 of them were BUFx24 cells at the roots of gated branches of about 15
+sinks.
+
+The work was ranked by this budget: the clock network, the logic's
+switching (synthesis priced by the workload's activity), the rarely
+loaded register groups, and the sizing and threshold voltage of cells with
+slack. Run 019 records each step. The first three were kept and the
+fourth dropped, since smaller and slower cells raised the internal power of
+the cells they drive more than they saved. Together the kept steps took
+``amberjack_meq`` to 85.52 mW and ``amberjack_meq_t12`` to 99.32 mW, short
+of the 80.4 and 93.0 mW that release 1.4 aims at (``signoff/pending``).
 
 Derivative amberjack_meq_t12
 ----------------------------

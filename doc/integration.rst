@@ -3,11 +3,13 @@ Integration notes
 
 Amberjack-MEQ is delivered as a hard macro for the chip's receive path. The
 chip carries two instances, one per carrier, and each is placed, powered,
-timed and tested alone. The layouts of record are those of release 1.3,
-the layouts of release 1.2 with a metal-only fix (section Outputs held in
-reset). The figures below are from release 1.2's layouts (run 014 in
-``runs/``), which run 017 measured again on the fixed layouts with the same
-results, unless a row names another run.
+timed and tested alone. The layouts of record are those of release 1.3
+(commit 0e0e545), the layouts of release 1.2 with a metal-only fix (section
+Outputs held in reset). Release 1.4 folds that fix into the RTL and lays
+both levels out again for lower power (runs 018 and 019); until it is
+signed off, its layouts are not for tape-out. The figures below are from
+release 1.2's layouts (run 014 in ``runs/``), which run 017 measured again
+on the fixed layouts with the same results, unless a row names another run.
 
 The scripts that both levels share were changed for the derivative
 ``amberjack_meq_t12`` (section Derivative amberjack_meq_t12 below): the
@@ -22,11 +24,11 @@ Hand-off views
 
 ``make views`` writes every view from the finished layout into
 ``build/backend/views``, and ``make finish`` writes the GDS and the DEF into
-``build/final``; for the fixed layouts of release 1.3, ``make eco-views``
-and ``make eco-layout`` write them into ``build/eco/reset_outputs/backend/views``
-and ``build/eco/reset_outputs/final``, and the committed LEF and Liberty
-models are in ``views/reset_outputs/``. Each timing view and its parasitics come from a session
-with one corner loaded, so the fast view carries fast delays.
+``build/final``. The committed LEF and Liberty models in ``views/`` are
+those of the layouts that main builds; those of the fixed layouts of
+release 1.3 are in ``views/reset_outputs/`` of its commit. Each timing view
+and its parasitics come from a session with one corner loaded, so the fast
+view carries fast delays.
 
 .. list-table::
    :header-rows: 1
@@ -326,17 +328,18 @@ A fix changes only connections:
   metal-only fix cannot add one.
 
 Such a fix is signed off with the sign-off command's frozen check, keeping
-the base layers, as release 1.3 is (section Outputs held in reset). The spare cells are in the hand-off netlist,
+the base layers, as release 1.3 was (section Outputs held in reset). The spare cells are in the hand-off netlist,
 which leaves out fillers, decaps and taps. The tables of each level's
 clusters, with their names, places, unit regions and cells, are written from
 the finished layout by ``make spare-tables``: ``doc/spares_amberjack_meq.rst``
 and ``doc/spares_amberjack_meq_t12.rst``.
 
-Outputs held in reset (release 1.3)
------------------------------------
+Outputs held in reset
+---------------------
 
-Release 1.3 is the metal-only fix ``reset_outputs`` on the layouts of
-release 1.2 of both levels: ``sym_valid``, ``s_axi_bvalid`` and
+Release 1.4 makes this gate in the RTL, and synthesis builds it like
+any other logic. Release 1.3 made it as the metal-only fix
+``reset_outputs`` on the layouts of release 1.2 of both levels: ``sym_valid``, ``s_axi_bvalid`` and
 ``s_axi_rvalid`` are each ANDed with their domain's out-of-reset term
 (specification, section Resets). Every cell of the base layers is where
 release 1.2 has it, fill included, and no cell is added, removed, moved or
@@ -344,8 +347,8 @@ resized. The fix uses spare cells only and changes M1 to M4 and the vias V1
 to V3; V4 and everything above, where the clock trunks, the power straps
 and the M7 bands lie, are those of release 1.2 (sign-off's frozen check,
 run 016). The fixed layouts are the layouts of record, and their views are
-in ``views/reset_outputs/``, with the same names, pins and outline as those
-of release 1.2.
+in ``views/reset_outputs/`` of commit 0e0e545, with the same names, pins
+and outline as those of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -388,9 +391,9 @@ buffers that fed the symbol counter and the AXI engine from the port nets
 now take the ungated nets, and the branch of the ``sym_valid`` port net
 that led to such a buffer climbs to M6 or M7, so it is cut below V4 and its
 upper part is left unconnected on the port net. The patch tables
-``eco/reset_outputs/amberjack_meq.tsv`` and ``amberjack_meq_t12.tsv`` list
-every pin with its net before and after, and the spare tables mark the
-cells used.
+``eco/reset_outputs/amberjack_meq.tsv`` and ``amberjack_meq_t12.tsv`` of
+commit 0e0e545 list every pin with its net before and after, and the spare
+tables of that commit mark the cells used.
 
 The paths from the reset inputs through the synchronizers' clear arcs to
 the three ports are timed by ``make reset-paths``, since the sign-off timer

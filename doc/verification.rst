@@ -229,15 +229,15 @@ The check of ``SYMBOLS`` itself is unchanged, and the register file
 testbench, which failed on the bit-19 mutant of the counter (run 013),
 checks the counter on its own (section Register file testbench).
 
-Outputs in reset (release 1.3)
-------------------------------
+Outputs in reset
+----------------
 
-Release 1.3 holds ``sym_valid``, ``s_axi_bvalid`` and ``s_axi_rvalid`` low
-while their reset inputs are low (specification, section Resets). Its
-testbench is ``tb/amberjack_meq_tb.sv`` with the patch
-``eco/reset_outputs/tb.patch``, run on the RTL with
-``eco/reset_outputs/rtl.patch``, both applied to a copy in the build
-folder (``make eco-src``). The sign-off of the fixed layouts runs it in the
+From release 1.3 on, ``sym_valid``, ``s_axi_bvalid`` and ``s_axi_rvalid``
+are low while their reset inputs are low (specification, section Resets).
+Release 1.3 carried the RTL and testbench changes as patches in
+``eco/reset_outputs/`` of its commit. From release 1.4 the RTL holds the
+change and ``tb/amberjack_meq_tb.sv`` is that testbench, locked with its
+vectors; a change of the design never changes it. Sign-off runs it in the
 same twelve runs as release 1.2, which also check:
 
 .. list-table::
@@ -283,3 +283,18 @@ power-up check covers power-up only, not the resets inside the earlier
 parts of the runs, and the valids are sampled a quarter period after each
 edge, so an SDF run with a port delay near the specified 1.0 ns would fail
 some of them while meeting the specification.
+
+Clock gates of release 1.4
+--------------------------
+
+Release 1.4 gives the register groups that load rarely clock gates of
+their own (specification, section Clocks). Each gate's enable is the
+register's old load condition with its reset and clear terms, so the
+locked testbench runs unchanged: all twelve runs pass on the RTL of both
+levels, with coverage and mutants as before (run 019). The register file
+bench covers the register file's gates, and ``make scan-sim`` shifts
+through them in scan mode, where ``scan_en`` opens every gate. A lockstep
+comparison of the old and new RTL, which compared every port and every
+changed register in a million cycles of random traffic at four tap counts,
+was run once outside the project and is not part of it (run 019); the
+equivalence check covers the netlists against the new RTL only.

@@ -205,6 +205,33 @@ one.
      - 0
      - 12,518, 13,912
      - 87,531, 97,121
+   * - 018
+     - baab47f
+     - 10 and 12
+     - release 1.4 baseline: the folded RTL through the flow of release
+       1.3, ``--only power``; release 1.3 rebuilt from 0e0e545 with equal
+       DEF digests
+     - +15.6, +11.1 (flow)
+     - 0
+     - +8.0, +8.0 (flow)
+     - not read
+     - not run
+     - not read
+     - 84,084, 96,754 (flow)
+   * - 019
+     - 832a193
+     - 10 and 12
+     - release 1.4 power steps on ``amberjack_meq`` (clock tree root cell,
+       synthesis priced by activity, sizing recovery dropped), then both
+       levels with the clock gates of rarely loaded registers:
+       ``--only power,slack,ir,placement``
+     - +17.7, +15.8
+     - 0
+     - +4.5, +4.8
+     - not read
+     - not run
+     - 12,517, 14,033
+     - 88,013, 98,116 (flow)
 
 Overflow is the global router's count of gcell edges over their full
 capacity after repair, and DRC is the router's and the sign-off deck's
@@ -216,7 +243,8 @@ placement of the derivative ``amberjack_meq_t12`` at ``TAPS = 12``, run
 011 its sign-off, run 012 the release of 1.1, run 013 the spare cells,
 decap and committed views of release 1.2, run 014 the whole sign-off of
 those layouts, run 015 the release of 1.2, run 016 the metal-only fix ``reset_outputs``
-of release 1.3 with its trials and run 017 the release of 1.3. Cell area in run 006 is the
+of release 1.3 with its trials, run 017 the release of 1.3, run 018 the fold
+and power baseline of release 1.4 and run 019 its power steps. Cell area in run 006 is the
 flow's count, without taps; the other rows give sign-off's.
 
 RTL freeze
@@ -226,8 +254,10 @@ The RTL was frozen at commit 2a1e9c9, the last RTL change (``TAPS`` set to
 10). The runs since then changed no RTL file; the derivative added only its
 wrapper, ``rtl/derivatives/amberjack_meq_t12.sv``, which sets ``TAPS = 12``
 on the frozen block. A later RTL change needs a reason from a report, a
-review or a failing test. Release 1.3 changes no file of ``rtl/`` either:
+review or a failing test. Release 1.3 changed no file of ``rtl/`` either:
 its RTL change, the port valids held low in reset (reason: the power-up
-fault of run 014 and the AMBA AXI protocol's rule for valids in reset), is
+fault of run 014 and the AMBA AXI protocol's rule for valids in reset), was
 the patch ``eco/reset_outputs/rtl.patch``, applied to a copy in the build
-folder, and a later all-layer revision applies it to ``rtl/``.
+folder. Release 1.4 applies that patch to ``rtl/`` (commit baab47f) and adds
+clock gates for register groups that load rarely (commit 4284515, reason:
+the power breakdown of run 018).
