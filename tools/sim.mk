@@ -37,19 +37,6 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/files.f
 	  echo "$* FAIL $$time_ms ms, see $(BENCH_DIR)/$*.log"; grep -m 3 -E 'BENCH FAIL|ERROR' $(BENCH_DIR)/$*.log; exit 1; \
 	fi
 
-# the workload run's port activity, by which synthesis prices switching and leakage; its content,
-# not its date, reruns synthesis
-ACTIVITY_DIR := $(LEVEL_DIR)/activity
-ACTIVITY_VCD := $(ACTIVITY_DIR)/workload.vcd
-ACTIVITY_CASES := $(wildcard tests/cases/taps*/workload/*)
-$(ACTIVITY_VCD): $(BENCH_FILES) $(ACTIVITY_CASES)
-	@mkdir -p $(@D)
-	printf '%s\n' $(BENCH_FILES) > $(@D)/files.f
-	poppy sim -f $(@D)/files.f --top $(BENCH_TOP) -D MEQ_DUT=$(TOP) --threads 4 --build-threads 4 \
-	  --cache $(@D)/cache +test=workload +period_ns=$(BENCH_PERIOD) -vcd $@.part > $(@D)/workload.log 2>&1
-	@test "$$(tail -n 1 $(@D)/workload.log)" = "BENCH PASS" || { echo "workload run failed: $(@D)/workload.log"; exit 1; }
-	mv $@.part $@
-
 # the same testbench with the design at other tap counts, outside the signed-off runs
 OTHER_TAPS := 7 16
 OTHER_TAPS_RUNS := workload events valid sweep stress

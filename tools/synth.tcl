@@ -48,10 +48,7 @@ if {[llength $gates]} { set_dont_touch $gates }
 
 read_sdc -read_dir /opt/signoff $sdc
 
-# switching and leakage priced by the workload's port activity, against area; the library's clock
-# gates are barred above, so the weight adds no gates of its own
-read_activity -scope amberjack_meq_tb/dut $::env(ACTIVITY_VCD)
-synthesize -power 1 -stages $out_dir/stages
+synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/$top.v
 report_results > $out_dir/results.rpt
