@@ -54,7 +54,7 @@ place: $(FLOW_DIR)/5_place.def
 picture: $(FLOW_DIR)/5_place.png
 
 # stage inputs; a stage reruns when their content changes, not their dates
-synth_inputs := $(RTL) constraints/func.sdc tools/synth.tcl $(ACTIVITY_VCD)
+synth_inputs := $(RTL) constraints/func.sdc tools/synth.tcl
 floorplan_inputs := $(NETLIST) constraints/func.sdc flow/settings.tcl $(LEVEL_SETTINGS) flow/floorplan.tcl
 pdn_inputs := $(FLOW_DIR)/2_floorplan.odb flow/settings.tcl $(LEVEL_SETTINGS) flow/pdn.tcl
 scan_inputs := $(FLOW_DIR)/3_pdn.odb flow/settings.tcl $(LEVEL_SETTINGS) flow/scan_swap.tcl
@@ -75,7 +75,7 @@ $(FLOW_DIR)/spares.sum: $(spares_inputs)
 $(FLOW_DIR)/place.sum: $(place_inputs)
 
 $(NETLIST): $(FLOW_DIR)/synth.sum
-	ACTIVITY_VCD=$(ACTIVITY_VCD) $(SYNTHESIS) $(FLOW_DIR)/synth $(TAPS) $(TOP) 2>&1 | tee $(FLOW_DIR)/logs/1_synth.log
+	$(SYNTHESIS) $(FLOW_DIR)/synth $(TAPS) $(TOP) 2>&1 | tee $(FLOW_DIR)/logs/1_synth.log
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sum
 	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_floorplan.log
