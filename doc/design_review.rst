@@ -361,12 +361,14 @@ K5 and the test or run that covers each:
        taking the spare flip-flops off the clock stops the scan chains.
      - medium
      - Spare cells, their gates and clock connections are left out of
-       every step: the power recovery passes over every ``spare_*`` cell
-       and every cell that drives a clock net, and the clock tree change
-       keeps the spares as the tree of release 1.2 had them.
-     - The floorplan check of the spare mix, ties and reach on the
-       finished layouts, the scan shift through every chain and sign-off's
-       constrained check (make signoff of release 1.4).
+       every step: the sizing recovery that was tried, and dropped, passed
+       over every ``spare_*`` cell and every cell that drives a clock net,
+       and the clock tree change keeps the spares clocked as release 1.2
+       did.
+     - The floorplan check of the spare mix, ties and reach and the scan
+       shift through every chain, both passing on the layouts of run 019;
+       sign-off's constrained check at the release run of 1.4, not yet
+       made.
    * - K5
      - With a locked pending row ``*``, a step that breaks bit-exactness
        (a new gate on a register without its reset term) could be listed

@@ -478,11 +478,14 @@ sinks.
 The work was ranked by this budget: the clock network, the logic's
 switching (synthesis priced by the workload's activity), the rarely
 loaded register groups, and the sizing and threshold voltage of cells with
-slack. Run 019 records each step. The first three were kept and the
-fourth dropped, since smaller and slower cells raised the internal power of
-the cells they drive more than they saved. Together the kept steps took
-``amberjack_meq`` to 85.52 mW and ``amberjack_meq_t12`` to 99.32 mW, short
-of the 80.4 and 93.0 mW that release 1.4 aims at (``signoff/pending``).
+slack. Run 019 records each step. The clock tree's root cell and the
+register groups' gates were kept. Synthesis priced by activity saved
+1.55 mW on ``amberjack_meq`` but grew the netlists past what the fixed
+outline holds at its starting utilization, and the sizing recovery raised
+the internal power of the cells driven by the smaller and slower cells more
+than it saved, so both were dropped. The kept steps took ``amberjack_meq``
+to 85.83 mW and ``amberjack_meq_t12`` to 99.75 mW, short of the 80.4 and
+93.0 mW that release 1.4 aims at (``signoff/pending``).
 
 Derivative amberjack_meq_t12
 ----------------------------

@@ -46,7 +46,7 @@ timer was run on the combined layouts only (below).
      - 40.57 / 9.01 / 2.94
      - +12.9 / +8.0 ps
      - 28.7%, 85,230
-     - yes
+     - no (area)
    * - 3a recovery on the routed layout
      - 86.03
      - 31.22 / 23.78 / 2.03
@@ -97,8 +97,14 @@ leakage against area (the library's clock gates stay barred, so no gate
 is added). The synthesized netlist grew from 77,447 to 78,533 cells. The
 logic fell by 0.80 mW and the clock network by 0.84 mW, for 1.55 mW in
 all; setup at the flow fell to +12.9 ps. Equivalence of the synthesized
-and the final netlist with the RTL passed (both exit 0). Kept (commits
-036480c and 6b77035).
+and the final netlist with the RTL passed (both exit 0). It was kept at
+first (commits 036480c and 6b77035), and dropped once both levels had
+been synthesized with it and step 4: the synthesized area grew by 1.4%
+(``amberjack_meq``, 11,881 um2) and 2.5% (``amberjack_meq_t12``, 13,404
+um2), and the derivative's netlist then filled 63.4% of its fixed core,
+over the floorplan check's 63% (``make final-floorplan``). The outline of
+the revision is release 1.3's, so the netlist cannot grow (commits 3bbf103
+and 6e92ca8).
 
 A 12 x 10 product of registered operands, synthesized alone with one
 operand changing in every cycle and the other in every fourth (the lanes'
@@ -218,11 +224,64 @@ scheduler and the register file fell by 0.65 mW on ``amberjack_meq``), and
 the clock network fell by 1.64 mW. The lanes' logic rose by 0.6 mW against
 step 2 alone: the synthesized netlist with the new gates came out 2,400
 cells larger, as any change of the text draws synthesis's cell order anew.
-The power goal is missed on both levels by 5.1 and 6.3 mW, after the three
-steps that the budget ranked, and stays in ``signoff/pending`` with these
-figures.
+These are the lowest figures of release 1.4's layouts, but the
+derivative's netlist of this flow does not fit its outline (step 2).
 
 Sign-off read hold at FF 3.5 ps and 3.2 ps under the flow's timer (+4.5
 against +7.9 ps, +4.8 against +8.0 ps), under the +5 ps goal of the
 revision. The ECO stage's last hold repair now aims at 10 ps instead of 8;
 its effect at sign-off was not measured in this run.
+
+The flow of main: steps 1 and 4
+-------------------------------
+
+Without step 2, both levels were laid out from commit 6e92ca8, with the
+ECO stage's last hold repair at 10 ps, and signed off with ``--only
+power,slack``, each in its own output folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``amberjack_meq``
+     - ``amberjack_meq_t12``
+   * - ``power_mw`` (baseline, release 1.3)
+     - 85.83 (87.05, 87.45)
+     - 99.75 (101.21, 101.08)
+   * - goal
+     - 80.4
+     - 93.0
+   * - internal / switching / leakage
+     - 30.88 / 23.80 / 2.15
+     - 35.72 / 27.61 / 2.42
+   * - combinational / sequential / clock
+     - 28.23 / 18.46 / 8.03
+     - 31.79 / 21.73 / 9.80
+   * - lanes / clock tree / sum tree
+     - 42.34 / 8.03 / 3.10
+     - 49.11 / 9.80 / 3.40
+   * - input band / scheduler / register file
+     - 1.16 / 0.31 / 0.10
+     - 1.26 / 0.26 / 0.10
+   * - setup at SS / hold at FF (sign-off)
+     - +11.0 / +7.8 ps
+     - +7.0 / +8.3 ps
+   * - setup at SS / hold at FF (flow)
+     - +8.1 / +10.0 ps
+     - +3.3 / +10.0 ps
+   * - synthesized cells, utilization of the core
+     - 79,190, 61.6%
+     - 87,590, 61.7%
+   * - cells at the end, SLVT (flow)
+     - 88,313, 28.4%
+     - 95,705, 28.5%
+   * - ``clk`` registers behind a gate
+     - 97.8% (baseline 94.5%)
+     - 97.8% (baseline 94.9%)
+
+The floorplan check and the scan shift passed on both levels, and the LEFs
+keep release 1.3's SIZE and PIN shapes. The power goals are missed by 5.4
+and 6.7 mW, and the derivative's setup at SS (+7.0 ps) misses the +10 ps
+goal: its worst paths are the lanes' products, as in the baseline, whose
+flow read 11.1 ps where this one reads 3.3 ps; the cause was not traced. These goals stay in
+``signoff/pending``. IR drop was not run on these layouts.

@@ -219,19 +219,19 @@ one.
      - not read
      - 84,084, 96,754 (flow)
    * - 019
-     - 832a193
+     - 6e92ca8
      - 10 and 12
-     - release 1.4 power steps on ``amberjack_meq`` (clock tree root cell,
-       synthesis priced by activity, sizing recovery dropped), then both
-       levels with the clock gates of rarely loaded registers:
-       ``--only power,slack,ir,placement``
-     - +17.7, +15.8
+     - release 1.4 power steps on ``amberjack_meq`` (clock tree root cell
+       kept, synthesis priced by activity and sizing recovery dropped), the
+       clock gates of rarely loaded registers, then both levels of main:
+       ``--only power,slack``
+     - +11.0, +7.0
      - 0
-     - +4.5, +4.8
+     - +7.8, +8.3
      - not read
      - not run
-     - 12,517, 14,033
-     - 88,013, 98,116 (flow)
+     - not read
+     - 88,313, 95,705 (flow)
 
 Overflow is the global router's count of gcell edges over their full
 capacity after repair, and DRC is the router's and the sign-off deck's
