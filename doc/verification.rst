@@ -272,7 +272,7 @@ The bench counts ``sym_valid`` as a symbol from the first ``clk`` edge
 again (section Power-up and the symbol count), since the port is now low
 whenever the count could go wrong.
 
-In Poppy, each added check fails on the 1.2 RTL with its own message and
+In the simulator, each added check fails on the 1.2 RTL with its own message and
 passes on the patched RTL, at both levels; a copy of the patched RTL
 without the ``~reset`` term of the gate fails ``events +start=clockless``
 and ``idle_reset``. The parts that release 1.2 had give the same symbols

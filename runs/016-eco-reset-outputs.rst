@@ -230,7 +230,7 @@ release 1.2:
   the release not applied), and ``idle_reset`` with 0.25 ns pulses of
   ``aresetn`` and ``rst_n`` that span no clock edge.
 
-In Poppy all twelve runs pass on the patched RTL and fail on the 1.2 RTL at
+In the simulator all twelve runs pass on the patched RTL and fail on the 1.2 RTL at
 both levels, each added part with its own message (for example
 ``s_axi_bvalid is 1 1.0 ns after aresetn fell``, ``sym_valid is 1 in a
 short rst_n pulse``); the part of each run that release 1.2 had gives the
