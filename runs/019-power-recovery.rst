@@ -285,3 +285,7 @@ and 6.7 mW, and the derivative's setup at SS (+7.0 ps) misses the +10 ps
 goal: its worst paths are the lanes' products, as in the baseline, whose
 flow read 11.1 ps where this one reads 3.3 ps; the cause was not traced. These goals stay in
 ``signoff/pending``. IR drop was not run on these layouts.
+
+``.ci/run`` with an empty environment on a clean clone of commit 96e9271
+passed in 1,876 s (levels 1,748 s and 1,872 s side by side), with the
+sign-off runs above for part of the time beside it; the aim is 30 minutes.
