@@ -121,18 +121,20 @@ The engine serves one access at a time.
 - When a write and a read are offered in the same cycle to an idle engine,
   the write is taken first.
 - ``BVALID`` and ``RVALID`` stay high until ``BREADY`` and ``RREADY``.
-- While ``aresetn`` is low, ``BVALID`` and ``RVALID`` are low. They fall
-  within 1.0 ns of ``aresetn`` falling, asynchronously to ``aclk``. A
-  response that was pending is dropped.
+- While ``aresetn`` is low, ``BVALID``, ``RVALID``, ``AWREADY``, ``WREADY``
+  and ``ARREADY`` are low. They fall within 1.0 ns of ``aresetn`` falling,
+  asynchronously to ``aclk``. A response that was pending is dropped.
 - Address bits ``[1:0]`` are ignored. Byte lanes whose ``WSTRB`` bit is low
   keep their value.
 - A write to a read-only register is ignored and answered ``OKAY``.
 - An address that no register uses is answered ``SLVERR``, with read data
   zero.
-- While either domain is in reset or the core is initializing, no transfer
-  is accepted (from the second ``aclk`` edge after the synchronized core
-  reset asserts). An access that was accepted but has no response when the
-  core is reset ends with ``SLVERR``, and a read then returns zero.
+- No transfer is taken while ``aresetn`` is low, at an ``aclk`` edge at
+  which the engine or the register file is in reset, or until init has
+  ended. An access that was taken is applied and answered once, unless
+  ``aresetn`` falls before its response is taken. The port first takes a
+  transfer at the sixth rising ``aclk`` edge after ``aresetn`` rises and at
+  the 21st after ``rst_n`` rises (specification, section Resets).
 - A read takes two ``aclk`` cycles from ``ARVALID`` to ``RVALID`` and a write
   two from ``AWVALID`` and ``WVALID`` to ``BVALID``, so the port serves one
   access every two cycles.

@@ -461,49 +461,80 @@ is asserted asynchronously into the first two stages of its synchronizer
 and released through them, and two more plain stages follow, so that both
 assertion and release reach the logic on a clock edge of the domain's own
 clock. Every other register takes the synchronized reset as a synchronous
-input.
+input. The first plain stage is the early reset: it rises at the first
+rising edge of the domain's clock after the reset input falls, and the
+synchronized reset asserts two edges after it and is released one edge
+after it falls. Counted in rising edges of the domain's clock after the
+reset input falls, the early reset is high from the first edge, the
+synchronized reset from the third, and the registers take it at the
+fourth; counted after the reset input rises, the registers are free from
+the fifth edge on. A reset input that falls and rises again with no
+rising edge between resets its domain in the same way: the early reset is
+high for two cycles and the synchronized reset for one, and the registers
+take it at the fourth edge after the pulse.
 
 Core reset alone (``rst_n``)
   Everything on ``clk`` is reset: the datapath, the scheduler, the
   register file with its settings and counters, and the request side of
   the AXI handshake. Init then runs and the scheduler waits for a first
-  valid. The AXI engine stays out of reset. It accepts no new transfer
-  while the core is in reset or init, ends every accepted access that has
-  no response yet with ``SLVERR`` (a read returns zero data), and keeps a
-  response that is already valid until the host takes it.
+  valid. The AXI engine stays out of reset and keeps a response that is
+  already valid until the host takes it. It takes no transfer after the
+  edge at which the synchronized core reset asserts until init ends, and
+  an access that it took before is applied and answered as usual.
 
 AXI reset alone (``aresetn``)
   The AXI engine is reset and drops any access in progress, with no
   response. The register file keeps its settings and the equalizer runs on.
-  A register write that reached the register file before the reset took
-  effect is applied; one that did not is lost. A pending readback stays
-  pending and completes.
+  A write whose ``AWREADY`` and ``WREADY`` the engine raised before
+  ``aresetn`` fell is applied, whether or not its handshake completed; one
+  offered later is not. A pending readback stays pending and completes.
 
 Outputs in reset
   While ``rst_n`` is low, ``sym_valid`` is low, from power-up and whether or
-  not ``clk`` runs. While ``aresetn`` is low, ``s_axi_bvalid`` and
-  ``s_axi_rvalid`` are low. Each of the three ports is its internal signal
+  not ``clk`` runs. While ``aresetn`` is low, ``s_axi_bvalid``,
+  ``s_axi_rvalid``, ``s_axi_awready``, ``s_axi_wready`` and
+  ``s_axi_arready`` are low. Each of these ports is its internal signal
   ANDed with its domain's out-of-reset term, which is high only when the
   second asynchronously cleared synchronizer stage is released and the
-  synchronized reset is not asserted. A port therefore falls asynchronously
+  second plain stage is clear. A port therefore falls asynchronously
   when its reset input falls, within 1.0 ns at the slow and the fast corner
   (with the port load of the integration notes, section Port timing), and
   stays low after the release until the synchronized reset has released
   the logic, also when the reset spans no clock edge. The register file
   counts symbols on the internal ``sym_valid``, and the AXI engine frees
-  its response slot on the internal valids, so the register state and the
-  outcomes of each reset given above do not depend on the gate.
+  its response slot on the internal valids and serves an access on its
+  internal readies, so the register state and the outcomes of each reset
+  given above do not depend on the gate.
   ``sym_data`` is undefined while ``sym_valid`` is low. Layouts before
   release 1.3 have no gate: there the three ports are undefined until the
   synchronized reset reaches their registers, two plain stages and one
   edge after the reset input falls.
 
-While either domain is in reset or the core is initializing, the AXI port
-holds ``AWREADY``, ``WREADY`` and ``ARREADY`` low, so the port opens a fixed
-number of cycles after both resets end. The engine sees the core's state
-through a register, so from the second ``aclk`` edge after the synchronized
-core reset asserts until init ends no transfer is accepted. An access
-accepted before that point ends with ``SLVERR``.
+AXI port and resets
+  No ``READY`` of the AXI port completes a handshake at an ``aclk`` edge at
+  which the engine or the register file is in reset, and the port takes no
+  transfer while ``aresetn`` is low or the core is in reset or init. The
+  engine raises ``READY`` one ``aclk`` edge before the handshake, and the
+  register file acts at the ``clk`` edge between. The engine raises no
+  ``READY`` at an ``aclk`` edge at which either early reset is high or its
+  copy of ``READY`` of ``STATUS``, taken one ``clk`` edge after that flag,
+  is low. Since each early reset leads its synchronized reset by two
+  edges, a ``READY`` that the engine has raised meets neither reset: its
+  access is applied and answered once, unless ``aresetn`` falls first.
+  After ``rst_n`` falls, the last transfer is taken at the latest at the
+  edge at which the synchronized core reset asserts.
+
+First access after a reset
+  The counts hold for an access offered before the port opens, with the
+  other domain out of reset and the engine idle, also for a reset input
+  that falls and rises again between two rising edges. After ``aresetn``
+  rises, with the core ready, the port raises ``READY`` after the fifth
+  rising ``aclk`` edge and takes the transfer at the sixth. After ``rst_n``
+  rises, ``READY`` of ``STATUS`` rises at the 37th rising ``clk`` edge
+  (section Init), the port raises ``READY`` after the first ``aclk`` edge
+  that comes at least two ``clk`` edges later and takes the transfer at the
+  next ``aclk`` edge: the 21st rising ``aclk`` edge after ``rst_n`` rises,
+  at either phase of the release.
 
 Clocks
 ------

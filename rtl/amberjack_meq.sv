@@ -38,6 +38,8 @@ module amberjack_meq #(
   // resets
   logic reset;
   logic axi_reset;
+  logic core_reset_ahead;
+  logic axi_reset_ahead;
   logic core_out_of_reset;
   logic axi_out_of_reset;
 
@@ -45,6 +47,7 @@ module amberjack_meq #(
     .clk          (clk),
     .reset_n_async(rst_n),
     .reset        (reset),
+    .reset_ahead  (core_reset_ahead),
     .out_of_reset (core_out_of_reset)
   );
 
@@ -52,19 +55,28 @@ module amberjack_meq #(
     .clk          (aclk),
     .reset_n_async(aresetn),
     .reset        (axi_reset),
+    .reset_ahead  (axi_reset_ahead),
     .out_of_reset (axi_out_of_reset)
   );
 
-  // output valids
+  // output valids and the AXI port's readies
   // Only the port copies are held low in reset. The register file and the AXI engine read the
   // internal signals, so no register's next state depends on the gate.
   logic symbol_valid;
   logic write_response_valid;
   logic read_response_valid;
+  logic write_address_ready;
+  logic write_data_ready;
+  logic read_address_ready;
 
   assign sym_valid    = symbol_valid & core_out_of_reset;
   assign s_axi_bvalid = write_response_valid & axi_out_of_reset;
   assign s_axi_rvalid = read_response_valid & axi_out_of_reset;
+
+  // no transfer is taken while aresetn is low
+  assign s_axi_awready = write_address_ready & axi_out_of_reset;
+  assign s_axi_wready  = write_data_ready & axi_out_of_reset;
+  assign s_axi_arready = read_address_ready & axi_out_of_reset;
 
   // register file outputs
   logic       freeze;
@@ -311,19 +323,21 @@ module amberjack_meq #(
     .aclk           (aclk),
     .areset         (axi_reset),
     .test_enable    (scan_en),
+    .reset_ahead    (core_reset_ahead),
+    .areset_ahead   (axi_reset_ahead),
     .s_axi_awaddr   (s_axi_awaddr),
     .s_axi_awvalid  (s_axi_awvalid),
-    .s_axi_awready  (s_axi_awready),
+    .s_axi_awready  (write_address_ready),
     .s_axi_wdata    (s_axi_wdata),
     .s_axi_wstrb    (s_axi_wstrb),
     .s_axi_wvalid   (s_axi_wvalid),
-    .s_axi_wready   (s_axi_wready),
+    .s_axi_wready   (write_data_ready),
     .s_axi_bresp    (s_axi_bresp),
     .s_axi_bvalid   (write_response_valid),
     .s_axi_bready   (s_axi_bready),
     .s_axi_araddr   (s_axi_araddr),
     .s_axi_arvalid  (s_axi_arvalid),
-    .s_axi_arready  (s_axi_arready),
+    .s_axi_arready  (read_address_ready),
     .s_axi_rdata    (s_axi_rdata),
     .s_axi_rresp    (s_axi_rresp),
     .s_axi_rvalid   (read_response_valid),

@@ -7,6 +7,9 @@ module meq_regs #(
   input  logic        areset,
   // tied low where the register file is simulated alone
   input  logic        test_enable = 1'b0,
+  // early resets of the clk and aclk domains
+  input  logic        reset_ahead = 1'b0,
+  input  logic        areset_ahead = 1'b0,
 
   input  logic [7:0]  s_axi_awaddr,
   input  logic        s_axi_awvalid,
@@ -94,15 +97,15 @@ module meq_regs #(
   assign write_offered = s_axi_awvalid && s_axi_wvalid;
   assign response_free = (!s_axi_bvalid || s_axi_bready) && (!s_axi_rvalid || s_axi_rready);
 
-  // A new request waits for done to fall, so that the answer to a request
-  // dropped by an AXI reset is never taken for the answer to the next one.
-  assign accept = port_open && !done && !request && response_free &&
+  // The register file acts between the edge that raises READY and the handshake. The early
+  // resets lead the synchronized ones by two edges, so a READY raised while both are low meets
+  // no reset, and every access taken is applied and answered. A new request waits for done to
+  // fall, so that the answer to a request dropped by an AXI reset is never taken for the answer
+  // to the next one.
+  assign accept = port_open && !reset_ahead && !areset_ahead && !done && !request && response_free &&
                   (write_offered || s_axi_arvalid);
 
-  // A request that finds the port closed and no answer ends with SLVERR. The
-  // register file acts only while port_open is set, and a core reset clears
-  // port_open and done on the same edge, so such a request was never applied.
-  assign finish = request && (done || !port_open);
+  assign finish = request && done;
 
   always_ff @(posedge aclk)
     if (areset) begin
@@ -151,13 +154,13 @@ module meq_regs #(
   );
 
   always_ff @(posedge read_data_clk)
-    s_axi_rdata <= done ? done_data : 32'h0;
+    s_axi_rdata <= done_data;
 
   always_ff @(posedge aclk)
     if (areset)
       response_error <= 1'b0;
     else if (finish)
-      response_error <= !done || done_error;
+      response_error <= done_error;
 
   assign s_axi_awready = write_ready;
   assign s_axi_wready  = write_ready;
@@ -181,7 +184,7 @@ module meq_regs #(
   logic [15:0] missed;
   logic [15:0] overrun;
 
-  assign act          = request && !done && port_open;
+  assign act          = request && !done;
   assign write_access = act && request_write;
 
   assign register_value[ID]         = {16'h4D45, 8'h01, 8'(TAPS)};
