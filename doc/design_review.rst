@@ -110,8 +110,12 @@ fault. Testbench runs are named by their ``+test`` argument.
      - A core reset alone while a readback is pending leaves the AXI engine
        waiting for a reply that never comes.
      - high
-     - A core reset ends every accepted, unanswered access with ``SLVERR``.
-     - ``core_reset`` with a readback pending.
+     - The engine raises no ``READY`` that the core reset could meet before
+       the handshake, so the register file acts on every access taken and
+       answers it before it takes the reset (specification, section
+       Resets).
+     - ``core_reset`` with a readback pending; the reset testbench's
+       core reset runs.
    * - S3
      - A readback abandoned while the enable is low completes later and is
        returned as the data of the next readback.

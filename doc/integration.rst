@@ -237,17 +237,24 @@ section Resets.
 - After ``rst_n`` is released, the release passes the four synchronizer
   stages, and init then runs for 32 cycles of ``clk``, whatever ``smp_en``
   does. ``READY`` rises 33 cycles after the synchronized reset ends
-  (specification, section Init). The AXI port accepts its first transfer
-  once init has ended, and the first registered ``smp_valid`` after that
-  starts the datapath.
-- After ``aresetn`` alone is released, the AXI port opens a fixed number of
-  cycles later. The register file keeps its settings, the equalizer runs
-  on, and a pending readback completes.
+  (specification, section Init). The AXI port takes its first transfer at
+  the 21st rising ``aclk`` edge after the release, and the first registered
+  ``smp_valid`` after init starts the datapath.
+- After ``aresetn`` alone is released, the AXI port takes its first
+  transfer at the sixth rising ``aclk`` edge. The register file keeps its
+  settings, the equalizer runs on, and a pending readback completes.
+- The AXI port takes no transfer while ``aresetn`` is low or at an ``aclk``
+  edge at which the engine or the register file is in reset, and every
+  transfer it takes is answered once unless ``aresetn`` falls first. The
+  host must, as AXI requires, drive its valids low while ``aresetn`` is low
+  and raise them no earlier than the first rising ``aclk`` edge after the
+  release.
 - While ``rst_n`` is low, ``sym_valid`` is low, from power-up and with or
-  without ``clk``; while ``aresetn`` is low, ``s_axi_bvalid`` and
-  ``s_axi_rvalid`` are low (release 1.3, section Outputs held in reset
-  below). ``sym_data`` is undefined while ``sym_valid`` is low.
-- The three valids fall asynchronously when their reset input falls,
+  without ``clk``; while ``aresetn`` is low, ``s_axi_bvalid``,
+  ``s_axi_rvalid``, ``s_axi_awready``, ``s_axi_wready`` and
+  ``s_axi_arready`` are low (section Outputs held in reset below).
+  ``sym_data`` is undefined while ``sym_valid`` is low.
+- The gated ports fall asynchronously when their reset input falls,
   within 1.0 ns at SS and FF. A receiver that is not itself in reset at
   that time must synchronize them or ignore them for the reset's duration.
 - Layouts of release 1.2 and earlier have no such gate: from power-up until
@@ -258,9 +265,11 @@ section Resets.
   valids likewise until the AXI reset reaches their registers. A chip that
   uses such a layout must ignore them for at least four cycles of their
   clock after the reset input falls with the clock running.
-- While either domain is in reset or the core initializes, no AXI transfer
-  is accepted. An access accepted before a core reset ends with ``SLVERR``
-  (a read returns zero data).
+- Layouts of release 1.3 and earlier raise ``AWREADY``, ``WREADY`` and
+  ``ARREADY`` from registers alone: they can take a transfer after an
+  ``aresetn`` pulse that spans no rising ``aclk`` edge and leave it
+  unanswered, and can take a transfer after the synchronized core reset
+  has asserted and answer it ``SLVERR``.
 
 Test
 ----
@@ -337,8 +346,9 @@ and ``doc/spares_amberjack_meq_t12.rst``.
 Outputs held in reset
 ---------------------
 
-Release 1.4 makes this gate in the RTL, and synthesis builds it like
-any other logic. Release 1.3 made it as the metal-only fix
+From release 1.4 on the RTL makes this gate, and synthesis builds it like
+any other logic; it gates ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` as well. Release 1.3 made it as the metal-only fix
 ``reset_outputs`` on the layouts of release 1.2 of both levels: ``sym_valid``, ``s_axi_bvalid`` and
 ``s_axi_rvalid`` are each ANDed with their domain's out-of-reset term
 (specification, section Resets). Every cell of the base layers is where
@@ -396,7 +406,7 @@ commit 0e0e545 list every pin with its net before and after, and the spare
 tables of that commit mark the cells used.
 
 The paths from the reset inputs through the synchronizers' clear arcs to
-the three ports are timed by ``make reset-paths``, since the sign-off timer
+the gated ports are timed by ``make reset-paths``, since the sign-off timer
 times clear pins only by their recovery checks. The Liberty models carry no
 arc from a reset input to an output.
 

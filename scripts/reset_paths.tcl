@@ -23,7 +23,9 @@ proc through_clear {path} {
 
 # the delay counts from the arrival at the reset port, after the SDC's driving cell
 set failed 0
-foreach {from to} {rst_n sym_valid aresetn s_axi_bvalid aresetn s_axi_rvalid} {
+set pairs {rst_n sym_valid aresetn s_axi_bvalid aresetn s_axi_rvalid aresetn s_axi_awready aresetn s_axi_wready
+    aresetn s_axi_arready}
+foreach {from to} $pairs {
     set worst ""
     set reason "no timed path through a clear arc"
     foreach edge {rise fall} {
