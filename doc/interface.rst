@@ -137,7 +137,13 @@ The engine serves one access at a time.
   the 21st after ``rst_n`` rises (specification, section Resets).
 - A read takes two ``aclk`` cycles from ``ARVALID`` to ``RVALID`` and a write
   two from ``AWVALID`` and ``WVALID`` to ``BVALID``, so the port serves one
-  access every two cycles.
+  access every two cycles. The two cycles are counted from the first cycle
+  in which the request is offered and the engine is free. The engine is
+  free again in the cycle in which the previous response is taken.
+- The register file acts on an access at the ``clk`` edge between the
+  ``aclk`` edge at which its ``READY`` rises and the one at which its
+  ``BVALID`` or ``RVALID`` rises. A write takes effect at that edge, and a
+  read returns the value held before it.
 
 Registers
 ---------
@@ -170,8 +176,9 @@ Registers
    * - 0x10
      - ``COMMAND``
      - RW
-     - write 1 to ``[0]`` ``SAVE`` or ``[1]`` ``RESTORE`` to request it; a read
-       gives the requests still pending (0)
+     - write 1 to ``[0]`` ``SAVE`` or ``[1]`` ``RESTORE`` to request it (a 0,
+       or ``WSTRB[0]`` low, neither requests nor cancels); a read gives the
+       requests still pending (0)
    * - 0x14
      - ``STATUS``
      - RO
@@ -195,18 +202,18 @@ Registers
    * - 0x24
      - ``TAP_I``
      - RO
-     - I part of the tap read back, 23 bits sign-extended
+     - I part of the tap read back, 23 bits sign-extended (0)
    * - 0x28
      - ``TAP_Q``
      - RO
-     - Q part of the tap read back, 23 bits sign-extended
+     - Q part of the tap read back, 23 bits sign-extended (0)
 
 Unused bits read as zero and ignore writes. Every register is in the
 ``clk`` domain and keeps its value through an AXI reset. A core reset
 returns every register to its reset value.
 
-``TAP_SELECT`` with a lane number of ``TAPS`` or more is answered
-``SLVERR`` and starts nothing. A write that starts a readback clears
+``TAP_SELECT`` whose lane number, after the byte strobes apply, is ``TAPS``
+or more is answered ``SLVERR``, keeps its value and starts nothing. A write that starts a readback clears
 ``TAP_VALID`` and sets ``TAP_PENDING``; the capture sets ``TAP_VALID`` and
 clears ``TAP_PENDING``, and ``TAP_I`` and ``TAP_Q`` then hold the tap.
 
@@ -231,7 +238,8 @@ Requests that meet
    * - ``SAVE`` requested again while pending
      - one save
    * - write of ``EVENTS`` and a missed or overwritten pair
-     - the counter is cleared and the event counted, so it reads 1
+     - the written bytes are cleared and the event is counted from the
+       result (after a whole clear it reads 1)
    * - write of ``TAP_SELECT`` and the completion of the pending readback
      - the completion is discarded and the new request is pending
    * - completion whose lane and FIR differ from the pending request

@@ -415,11 +415,12 @@ and ``9+i`` of frame ``F``, which are cycles ``19+i`` and ``25+i`` of frame
 Each tap memory holds two halves of 16 words. The bank bit selects the
 active half, and the other holds the saved taps. Save and restore are
 requested through ``COMMAND`` and act on all lanes in the frame that
-follows the next frame boundary.
+follows the next frame boundary. A request written before the first valid
+is served at the end of the priming frame, so frame 0 carries it out.
 
 - Normal frame: read the active half, write the adapted taps to it.
 - Save frame: read the active half, write the adapted taps to the other
-  half, then flip the bank bit. The new saved half holds the taps from
+  half, then flip the bank bit at the end of the frame. The new saved half holds the taps from
   before that frame's update, and no update is lost.
 - Restore frame: read the saved half, adapt those taps and write them to
   the active half. The saved half is unchanged.
@@ -431,11 +432,14 @@ A readback names lane ``k`` and FIR ``p``. The request carries its lane and
 FIR number to the lanes, and lane ``k`` captures ``w`` at stage A of phase
 ``p``: the tap that filters the symbol of that frame. The captured data
 returns with the lane and FIR number, and the register file accepts it only
-while a readback of exactly that tap is pending, so a completion of an
-abandoned request is discarded. A readback completes within 16 enabled
-cycles of running frames and a fixed pipeline delay of the request reaching
-the lanes. While the enable is low or before the first valid it waits. A
-new request replaces a pending one.
+while a readback of exactly that tap is pending, so a completion for
+another tap is discarded. One captured for an earlier request of the same
+tap completes the pending request. The request reaches the lanes at the end
+of the first enabled cycle after the write acts, lane ``k`` captures ``w``
+at stage A of the first phase ``p`` whose cycle follows that, and
+``TAP_VALID`` rises at the end of the second enabled cycle after stage A.
+While the enable is low or before the first valid it waits. A new request
+replaces a pending one.
 
 Init
 ----
@@ -449,9 +453,9 @@ init counter, the ready and running flags and the lanes' copies of the
 init and running flags run on the free clock, because init and the start
 must not wait for the enable. A lane's copy of the init address is read
 only during init, and it is clocked only in reset, during init and in the
-cycle before init. The block is ready when init ends. Until then
-``smp_valid`` is ignored, ``sym_valid`` is low and the AXI port accepts no
-transfer.
+cycle before init. The block is ready when init ends. A ``smp_valid``
+registered before the edge at which ``READY`` rises is ignored, and until
+that edge ``sym_valid`` is low and the AXI port takes no transfer.
 
 Resets
 ------
