@@ -167,6 +167,7 @@ ci-function:
 ci-level:
 	$(MAKE) ci-function
 	$(MAKE) regs-bench
+	$(MAKE) reset-bench
 	$(MAKE) finish
 	$(MAKE) route-check
 	$(MAKE) equiv

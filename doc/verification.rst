@@ -202,12 +202,73 @@ testbench cannot reach 524,288 symbols within its time limit. It does not
 exercise the tap capture path, the save and restore handshake, or a reset
 during an access.
 
+Reset testbench
+---------------
+
+``tb/amberjack_meq_reset_tb.sv`` tests the AXI port around each reset and
+the first access after it, against the specification, section Resets. It
+stands beside the locked testbench with a top of its own. ``make
+reset-bench`` (part of ``make ci``) runs its six runs in about 1 s, and
+sign-off runs them as an extra bench for coverage and mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - case
+   * - ``pulse_high``
+     - ``aresetn`` pulses inside the high phase of ``aclk``, six pairs of
+       offset and width between 20 and 400 ps, each once with a read and
+       once with a write of ``STEP`` offered at the first rising ``aclk``
+       edge after the release
+   * - ``pulse_period``
+     - a pulse of one ``clk`` period between two rising ``aclk`` edges,
+       starting 20 ps, half a period and one period less 20 ps after the
+       first, with a read and a write
+   * - ``pulse_stopped``
+     - pulses of 0.2 ns and 3 ns with both clocks stopped, with a read and
+       a write
+   * - ``axi_release``
+     - ``aresetn`` low for eight ``aclk`` cycles, with the port idle or
+       with a ``READY`` up at the fall, released at either ``aclk`` phase
+   * - ``core_fall``
+     - ``rst_n`` falling at twelve consecutive ``clk`` edges while reads
+       and writes are offered back to back, and the four pairs of fall and
+       release phases
+   * - ``core_release``
+     - an access offered during a core reset, released at either phase
+
+Every run checks that each transfer taken is answered exactly once, that
+no transfer is taken at an ``aclk`` edge after the synchronized core reset
+asserts until init has ended, that ``READY`` is low from 1.0 ns after
+``aresetn`` falls until the port opens, that a read returns the value then
+held, that a write is applied only if it is answered or its ``READY`` rose
+before ``aresetn`` fell, and that the first transfer comes at the sixth
+rising ``aclk`` edge after ``aresetn`` rises and at the 21st after ``rst_n``
+rises.
+
+On the RTL of commit ac75b31, simulated outside the project's build, five
+runs fail: after each ``aresetn`` pulse the read or write is taken at the
+third edge and never answered, and the write is applied; in
+``axi_release`` ``AWREADY`` and ``WREADY`` are still high 1.0 ns after
+``aresetn`` falls; in ``core_fall`` four of the twelve falls end with a
+transfer taken after the synchronized core reset asserted and answered
+``SLVERR``. ``core_release`` passes there, because the release timing did
+not change, and fails on a copy of the RTL whose synchronized reset is
+released one edge later (first transfer at the 22nd edge).
+
+Because a ``READY`` may take up to 1.0 ns to fall, the bench cannot see
+``READY`` low during pulses shorter than that, and checks it only in the
+3 ns pulse and the eight-cycle resets. ``READY`` of ``STATUS`` at the 37th
+``clk`` edge is checked by the locked testbench, not here.
+
 Power-up and the symbol count
 -----------------------------
 
 The specification's section Resets lets the core's outputs stay undefined
-until the synchronized core reset reaches them, which takes the two plain
-synchronizer stages and one more ``clk`` edge. The bench leaves the outputs
+until the synchronized core reset reaches them, which took three ``clk``
+edges in the RTL of that run. The bench leaves the outputs
 unchecked for the first 12 cycles of power-up (``outputs_known``), but it
 counted every high ``sym_valid`` as a symbol from the first cycle and
 compared that count with ``SYMBOLS``.

@@ -67,6 +67,14 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the port answers only OKAY and SLVERR, so the low response bit is always 0"
 
+# resets around AXI accesses and the first access after each reset
+[[extra_bench]]
+top = "amberjack_meq_reset_tb"
+files = ["tb/amberjack_meq_reset_tb.sv"]
+plusargs = ["+test=pulse_high", "+test=pulse_period", "+test=pulse_stopped", "+test=axi_release", "+test=core_fall",
+            "+test=core_release"]
+defines = ["MEQ_DUT=amberjack_meq_t12"]
+
 [power]
 workload = "test=workload"
 
