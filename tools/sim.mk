@@ -37,6 +37,28 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/files.f
 	  echo "$* FAIL $$time_ms ms, see $(BENCH_DIR)/$*.log"; grep -m 3 -E 'BENCH FAIL|ERROR' $(BENCH_DIR)/$*.log; exit 1; \
 	fi
 
+# the reset testbench: resets around AXI accesses and the first access after each reset
+RESET_BENCH_TOP := amberjack_meq_reset_tb
+RESET_BENCH_RUNS := pulse_high pulse_period pulse_stopped axi_release core_fall core_release
+RESET_BENCH_FILES := $(SIM_MODELS) $(RTL_FILES) tb/amberjack_meq_reset_tb.sv
+
+.PHONY: reset-bench
+
+$(BENCH_DIR)/reset-files.f: $(RESET_BENCH_FILES) | $(BENCH_DIR)/
+	printf '%s\n' $(RESET_BENCH_FILES) > $@
+
+reset-bench: $(BENCH_DIR)/reset-files.f
+	@failed=0; \
+	for run in $(RESET_BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/reset-$$run.log; \
+	  poppy sim -f $< --top $(RESET_BENCH_TOP) -D MEQ_DUT=$(TOP) --threads 4 --build-threads 4 \
+	    --cache $(BENCH_DIR)/cache-reset +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "reset $$run PASS"; \
+	  else echo "reset $$run FAIL, see $$log"; grep -m 3 -E 'BENCH FAIL|ERROR' $$log; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "reset-bench $(LEVEL): $$failed of $(words $(RESET_BENCH_RUNS)) runs failed"; \
+	test $$failed -eq 0
+
 # the same testbench with the design at other tap counts, outside the signed-off runs
 OTHER_TAPS := 7 16
 OTHER_TAPS_RUNS := workload events valid sweep stress
