@@ -138,7 +138,12 @@ Clocks
 ``clk`` and ``aclk`` each have their own tree from their pins on the south
 edge. The clock gates of the register groups sit at the leaves. ``aclk`` is
 balanced against ``clk`` because the two exchange requests through
-synchronous paths.
+synchronous paths. The tree stage brings the two mean insertion delays
+within 12 ps of each other with whole delay buffers at the earlier root, on
+estimated wires. The ECO stage measures them again on extracted wires and
+resizes those buffers, one at a time, while the gap at SS is over 5 ps and
+a resize narrows it. The clock report holds the gap within 15 ps at every
+corner.
 
 Each gated branch is a tree of its own, whose root cell the tree builder
 takes from the same setting as the clock roots. Since release 1.4 that

@@ -19,10 +19,50 @@ foreach inst [$block getInsts] {
     set before([$inst getName]) [[$inst getMaster] getName]
 }
 
+global_route -start_incremental
+
+# aclk against clk on extracted wires
+# the tree stage evens the two means with whole delay buffers on estimated wires, and after
+# routing they stood 16.3 ps apart at SS on amberjack_meq's first layout with the early resets;
+# the delay buffers are resized one at a time while that brings the means nearer. A trial keeps
+# the routed wires of the old cell, so the gap after rerouting is printed at the end
+set offset_target [flow_setting CLOCK_OFFSET_TARGET 5.0]
+set delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+foreach clock {clk aclk} {
+    set clock_pins($clock) [register_clock_pins $clock]
+    set mean($clock) [mean_arrival $clock_pins($clock) ss]
+}
+set gap [expr {$mean(aclk) - $mean(clk)}]
+puts [format "eco: aclk against clk %+.1f ps at ss" $gap]
+while {abs($gap) > $offset_target} {
+    set best {}
+    foreach clock {clk aclk} {
+        set other [expr {$clock eq "clk" ? "aclk" : "clk"}]
+        foreach cell [get_cells -quiet ${clock}_delay*] {
+            set old [get_property $cell ref_name]
+            foreach size $delay_sizes {
+                if {$size eq $old} continue
+                replace_cell $cell $size
+                set trial [expr {[mean_arrival $clock_pins($clock) ss] - $mean($other)}]
+                if {$clock eq "clk"} { set trial [expr {-$trial}] }
+                if {abs($trial) < abs($gap) - 0.5 && ($best eq {} || abs($trial) < abs([lindex $best 3]))} {
+                    set best [list $cell $size $clock $trial]
+                }
+                replace_cell $cell $old
+            }
+        }
+    }
+    if {$best eq {}} break
+    lassign $best cell size clock gap
+    replace_cell $cell $size
+    set mean($clock) [mean_arrival $clock_pins($clock) ss]
+    puts [format "eco: %s as %s, aclk against clk %+.1f ps at ss" [get_full_name $cell] $size $gap]
+}
+
 # sizing and buffering only
 # pin swaps, clones and rebuilt logic would move cells that the router has wired; threshold
 # swaps are allowed here, as this repair takes on the failing paths alone
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 set_opt_config -keep_sizing_vt 0
 repair_timing -setup -setup_margin [flow_setting SETUP_MARGIN 5] -skip_pin_swap -skip_gate_cloning
@@ -129,3 +169,7 @@ write_db $backend_dir/eco.odb
 # timing after the edits, extracted once the database is written
 load_parasitics
 timing_summary "after the ECO"
+foreach scene {ss ff} {
+    puts [format "eco: aclk against clk %+.1f ps at %s after rerouting" \
+        [expr {[mean_arrival [register_clock_pins aclk] $scene] - [mean_arrival [register_clock_pins clk] $scene]}] $scene]
+}
