@@ -244,7 +244,8 @@ placement of the derivative ``amberjack_meq_t12`` at ``TAPS = 12``, run
 decap and committed views of release 1.2, run 014 the whole sign-off of
 those layouts, run 015 the release of 1.2, run 016 the metal-only fix ``reset_outputs``
 of release 1.3 with its trials, run 017 the release of 1.3, run 018 the fold
-and power baseline of release 1.4 and run 019 its power steps. Cell area in run 006 is the
+and power baseline of release 1.4, run 019 its power steps and run 020 the
+AXI port's reset fix with both levels laid out again. Cell area in run 006 is the
 flow's count, without taps; the other rows give sign-off's.
 
 RTL freeze
@@ -260,4 +261,10 @@ fault of run 014 and the AMBA AXI protocol's rule for valids in reset), was
 the patch ``eco/reset_outputs/rtl.patch``, applied to a copy in the build
 folder. Release 1.4 applies that patch to ``rtl/`` (commit baab47f) and adds
 clock gates for register groups that load rarely (commit 4284515, reason:
-the power breakdown of run 018).
+the power breakdown of run 018). Commit 7c887cf changes the reset
+synchronizers, the register file and the top so that no ``READY`` of the
+AXI port completes a handshake at an ``aclk`` edge at which the logic behind
+it is in reset (reason: an ``aresetn`` pulse that spans no rising ``aclk``
+edge left a transfer unanswered, and transfers were taken after the
+synchronized core reset asserted; the reset testbench fails on the earlier
+RTL, run 020).
