@@ -520,11 +520,14 @@ AXI port and resets
   transfer while ``aresetn`` is low or the core is in reset or init. The
   engine raises ``READY`` one ``aclk`` edge before the handshake, and the
   register file acts at the ``clk`` edge between. The engine raises no
-  ``READY`` at an ``aclk`` edge at which either early reset is high or its
-  copy of ``READY`` of ``STATUS``, taken one ``clk`` edge after that flag,
-  is low. Since each early reset leads its synchronized reset by two
-  edges, a ``READY`` that the engine has raised meets neither reset: its
-  access is applied and answered once, unless ``aresetn`` falls first.
+  ``READY`` at an ``aclk`` edge at which either early reset or the
+  synchronized core reset is high, or its copy of ``READY`` of ``STATUS``,
+  taken one ``clk`` edge after that flag, is low. Each early reset leads
+  its synchronized reset by two edges, and the synchronized core reset is
+  high at the edge at which the register file takes it, also after a reset
+  input that falls and rises again between two rising edges; so a
+  ``READY`` that the engine has raised meets neither reset: its access is
+  applied and answered once, unless ``aresetn`` falls first.
   After ``rst_n`` falls, the last transfer is taken at the latest at the
   edge at which the synchronized core reset asserts.
 

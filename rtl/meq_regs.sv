@@ -97,12 +97,14 @@ module meq_regs #(
   assign write_offered = s_axi_awvalid && s_axi_wvalid;
   assign response_free = (!s_axi_bvalid || s_axi_bready) && (!s_axi_rvalid || s_axi_rready);
 
-  // The register file acts between the edge that raises READY and the handshake. The early
-  // resets lead the synchronized ones by two edges, so a READY raised while both are low meets
-  // no reset, and every access taken is applied and answered. A new request waits for done to
-  // fall, so that the answer to a request dropped by an AXI reset is never taken for the answer
-  // to the next one.
-  assign accept = port_open && !reset_ahead && !areset_ahead && !done && !request && response_free &&
+  // The register file acts between the edge that raises READY and the handshake. No READY rises
+  // while an early reset or the synchronized core reset is high: the early resets lead the
+  // synchronized ones by two edges, and the core reset itself covers the edge at which the
+  // register file takes it, where port_open is still set. A READY raised with all three low
+  // meets no reset, and every access taken is applied and answered. A new request waits for
+  // done to fall, so that the answer to a request dropped by an AXI reset is never taken for the
+  // answer to the next one.
+  assign accept = port_open && !reset && !reset_ahead && !areset_ahead && !done && !request && response_free &&
                   (write_offered || s_axi_arvalid);
 
   assign finish = request && done;
