@@ -577,11 +577,13 @@ module amberjack_meq_reset_tb;
 
   // core resets with the engine busy
 
-  bit stream_on = 1'b0;
-  bit stream_busy = 1'b0;
-  int stream_base = 0;
+  bit    stream_on = 1'b0;
+  bit    stream_busy = 1'b0;
+  int    stream_base = 0;
+  string stream_mix = "both";
 
-  // reads and writes of STEP back to back, a new one offered when the last response is taken
+  // reads and writes of STEP back to back, a new one offered when the last response is taken, in turn or of
+  // one kind only (stream_mix "reads" or "writes")
   task automatic stream();
     access_t result;
     bit      write;
@@ -589,7 +591,7 @@ module amberjack_meq_reset_tb;
     stream_busy = 1'b1;
     write = 1'b0;
     while (stream_on) begin
-      write = !write;
+      write = stream_mix == "both" ? !write : stream_mix == "writes";
       access(write, STEP_ADDRESS, next_value(), OFFER_EDGES, stream_base, result);
     end
     stream_busy = 1'b0;
@@ -624,7 +626,8 @@ module amberjack_meq_reset_tb;
   endtask
 
   // no transfer after the synchronized core reset asserts until init ends, and the first after the
-  // release at the 21st rising aclk edge
+  // release at the 21st rising aclk edge. After a pulse that spans no clk edge, the transfers up to the
+  // assertion come after the release and are not the first.
   task automatic check_core_window(input int first, output int last_taken, output int next_taken);
     last_taken = -1;
     next_taken = -1;
@@ -634,7 +637,7 @@ module amberjack_meq_reset_tb;
       else if (taken_aclk[i] < release_aclk + CORE_FIRST_EDGE)
         fail($sformatf("%s taken at clk edge %s, after the synchronized core reset asserted at F+%0d and before init ended",
                        kind_name(taken_write[i]), relative("F", taken_clk[i] - fall_clk), CORE_ASSERT_EDGE));
-      if (next_taken < 0 && taken_clk[i] > release_clk)
+      if (next_taken < 0 && taken_clk[i] > release_clk && taken_clk[i] > reset_clk_edge)
         next_taken = i;
     end
     if (next_taken < 0)
@@ -760,6 +763,151 @@ module amberjack_meq_reset_tb;
     core_release_case(1'b1, 1'b0);
   endtask
 
+  // rst_n pulses that span no rising clk edge, with reads or writes of STEP back to back
+
+  // rst_n rises before the next rising clk edge, so the release counts from the same edge as the fall
+  task automatic pulse_core_reset(input realtime width);
+    drop_core_reset();
+    #(width);
+    release_clk = clk_edges;
+    release_aclk = aclk_edges;
+    rst_n = 1'b1;
+  endtask
+
+  function automatic string port_text();
+    string text;
+
+    if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)
+      text = "a READY up";
+    else if (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1)
+      text = "a response up";
+    else if (s_axi_awvalid === 1'b1 || s_axi_arvalid === 1'b1)
+      text = $sformatf("a %s offered, READY and responses low", kind_name(s_axi_awvalid === 1'b1));
+    else
+      text = "nothing offered";
+    return text;
+  endfunction
+
+  task automatic core_pulse_case(input string kind, input realtime offset, input realtime width, input bit write,
+                                 input int delay, output bit idle_offered);
+    access_t     setting;
+    logic [31:0] data;
+    int          first;
+    int          last_taken;
+    int          next_taken;
+    int          waited;
+    string       where;
+    string       port_at_release;
+    string       after_pulse;
+    string       first_text;
+
+    // a STEP of its own, so that a read before the reset differs from one after
+    access(1'b1, STEP_ADDRESS, next_value(), OFFER_EDGES, aclk_edges, setting);
+    first = taken_clk.size();
+    stream_mix = write ? "writes" : "reads";
+    stream_base = aclk_edges;
+    stream_on = 1'b1;
+    fork
+      stream();
+    join_none
+
+    // pulse after the aclk edge that comes delay edges after the second handshake
+    waited = 0;
+    while (taken_clk.size() < first + 2 && waited < 20) begin
+      @(posedge aclk);
+      waited++;
+    end
+    if (taken_clk.size() < first + 2)
+      fail("the accesses before the core reset did not run");
+    repeat (delay)
+      @(posedge aclk);
+
+    if (kind == "stopped") begin
+      @(negedge aclk);
+      #(EDGE_NS);
+      clocks_stopped = 1'b1;
+      #(clk_period + 0.5);
+      if (clk !== 1'b0 || aclk !== 1'b0)
+        fail($sformatf("clocks not stopped low: clk %b aclk %b", clk, aclk));
+      where = $sformatf("with both clocks stopped after the clk edge that follows aclk edge %s", relative("H", delay));
+    end else begin
+      if (offset + width > clk_period - EDGE_NS + 0.0005)
+        fail($sformatf("a pulse at %0.3f ns for %0.3f ns reaches the next clk edge", offset, width));
+      if (kind == "between") begin
+        @(negedge aclk);
+        where = $sformatf("%0d ps after the clk edge that follows aclk edge %s", int'(offset * 1000.0),
+                          relative("H", delay));
+      end else begin
+        where = $sformatf("%0d ps after aclk edge %s", int'(offset * 1000.0), relative("H", delay));
+      end
+      #(offset);
+    end
+    pulse_core_reset(width);
+    port_at_release = port_text();
+    idle_offered = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} === 5'b00000 &&
+                   (write ? s_axi_awvalid : s_axi_arvalid) === 1'b1;
+    if (kind == "stopped") begin
+      #(1.0);
+      clocks_stopped = 1'b0;
+    end
+
+    // a few transfers after init, then the stream stops
+    waited = 0;
+    while ((taken_clk[taken_clk.size() - 1] <= release_clk + 2 * CORE_FIRST_EDGE || taken_clk.size() < first + 6) &&
+           waited < 200) begin
+      @(posedge aclk);
+      waited++;
+    end
+    stream_on = 1'b0;
+    wait (!stream_busy);
+    read_step(fall_aclk, data);
+    check_status(fall_aclk);
+
+    check_core_window(first, last_taken, next_taken);
+    after_pulse = "";
+    for (int i = first; i < taken_clk.size(); i++)
+      if (taken_clk[i] > fall_clk && taken_clk[i] <= reset_clk_edge)
+        after_pulse = {after_pulse, $sformatf(" a %s at %s", kind_name(taken_write[i]), relative("F", taken_clk[i] - fall_clk))};
+    if (after_pulse == "")
+      after_pulse = " none";
+    first_text = "none";
+    if (next_taken >= 0)
+      first_text = $sformatf("a %s at aclk edge %0d after the pulse (%s)", kind_name(taken_write[next_taken]),
+                             taken_aclk[next_taken] - release_aclk, relative("F", taken_clk[next_taken] - fall_clk));
+    $display("rst_n pulse %0d ps %s (clk edge F), %ss back to back with a handshake at H: %s at the release; taken after the pulse:%s; first transfer %s; STEP reads 0x%02h",
+             int'(width * 1000.0), where, kind_name(write), port_at_release, after_pulse, first_text, data);
+  endtask
+
+  task automatic test_core_pulse();
+    string   kinds [10];
+    realtime offsets [10];
+    realtime widths [10];
+    bit      idle_offered;
+    bit      seen;
+
+    watchdog_edges = 12000;
+    kinds = '{"aclk", "between", "aclk", "between", "aclk", "between", "aclk", "between", "aclk", "between"};
+    offsets = '{EDGE_NS, EDGE_NS, clk_period / 2, clk_period / 2, clk_period * 0.75, clk_period * 0.75,
+                clk_period - EDGE_NS - 0.045, clk_period - EDGE_NS - 0.045, EDGE_NS, EDGE_NS};
+    widths = '{0.045, 0.045, 0.045, 0.045, 0.045, 0.045, 0.045, 0.045, clk_period - 2 * EDGE_NS,
+               clk_period - 2 * EDGE_NS};
+    for (int p = 0; p < 12; p++) begin
+      for (int write = 0; write < 2; write++) begin
+        seen = 1'b0;
+        for (int delay = 0; delay < 3; delay++) begin
+          if (p < 10)
+            core_pulse_case(kinds[p], offsets[p], widths[p], write, delay, idle_offered);
+          else
+            core_pulse_case("stopped", 0.0, p == 10 ? 0.2 : 3.0, write, delay, idle_offered);
+          seen |= idle_offered;
+        end
+        // one of the three delays must leave an access waiting at the idle engine across the pulse
+        if (!seen)
+          fail($sformatf("no %s offered with READY and responses low at the release of pulse %0d", kind_name(write), p));
+      end
+    end
+  endtask
+
   // power-up
   //
   // both resets fall at 0.1 ns, because a level held from time 0 gives the asynchronous clears no edge
@@ -795,6 +943,7 @@ module amberjack_meq_reset_tb;
       "axi_release":   test_axi_release();
       "core_fall":     test_core_fall();
       "core_release":  test_core_release();
+      "core_pulse":    test_core_pulse();
       default:         fail($sformatf("no test named %s", test_name));
     endcase
     watch_responses();
