@@ -769,9 +769,37 @@ module amberjack_meq_reset_tb;
   task automatic pulse_core_reset(input realtime width);
     drop_core_reset();
     #(width);
+    if (clk_edges != fall_clk)
+      fail($sformatf("clk rose %0d times during the rst_n pulse of %0.3f ns", clk_edges - fall_clk, width));
     release_clk = clk_edges;
     release_aclk = aclk_edges;
     rst_n = 1'b1;
+  endtask
+
+  // Called in the time step of a rising clk edge. clk stops low at the end of its high phase, while aclk
+  // keeps the level it took at that edge, high after a rising aclk edge and low after the edge between.
+  task automatic stop_clocks(input logic aclk_level);
+    #(EDGE_NS);
+    clocks_stopped = 1'b1;
+    #(clk_period + 0.5);
+    if (clk !== 1'b0 || aclk !== aclk_level)
+      fail($sformatf("clocks stopped with clk %b aclk %b, expected clk 0 aclk %b", clk, aclk, aclk_level));
+  endtask
+
+  // the waveform goes on from where it stopped, so aclk must next rise at the second clk edge after an
+  // aclk edge and at the first after the edge between
+  task automatic restart_clocks(input logic aclk_level);
+    int stopped_clk;
+    int stopped_aclk;
+
+    stopped_clk = clk_edges;
+    stopped_aclk = aclk_edges;
+    #(1.0);
+    clocks_stopped = 1'b0;
+    wait (aclk_edges != stopped_aclk);
+    if (clk_edges - stopped_clk != (aclk_level ? 2 : 1))
+      fail($sformatf("aclk rose at the clk edge %0d after the restart, expected at the clk edge %0d",
+                     clk_edges - stopped_clk, aclk_level ? 2 : 1));
   endtask
 
   function automatic string port_text();
@@ -824,12 +852,12 @@ module amberjack_meq_reset_tb;
 
     if (kind == "stopped") begin
       @(negedge aclk);
-      #(EDGE_NS);
-      clocks_stopped = 1'b1;
-      #(clk_period + 0.5);
-      if (clk !== 1'b0 || aclk !== 1'b0)
-        fail($sformatf("clocks not stopped low: clk %b aclk %b", clk, aclk));
-      where = $sformatf("with both clocks stopped after the clk edge that follows aclk edge %s", relative("H", delay));
+      stop_clocks(1'b0);
+      where = $sformatf("with both clocks stopped low after the clk edge that follows aclk edge %s",
+                        relative("H", delay));
+    end else if (kind == "stopped_aclk") begin
+      stop_clocks(1'b1);
+      where = $sformatf("with clk stopped low and aclk high after aclk edge %s", relative("H", delay));
     end else begin
       if (offset + width > clk_period - EDGE_NS + 0.0005)
         fail($sformatf("a pulse at %0.3f ns for %0.3f ns reaches the next clk edge", offset, width));
@@ -846,10 +874,8 @@ module amberjack_meq_reset_tb;
     port_at_release = port_text();
     idle_offered = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} === 5'b00000 &&
                    (write ? s_axi_awvalid : s_axi_arvalid) === 1'b1;
-    if (kind == "stopped") begin
-      #(1.0);
-      clocks_stopped = 1'b0;
-    end
+    if (kind == "stopped" || kind == "stopped_aclk")
+      restart_clocks(kind == "stopped_aclk");
 
     // a few transfers after init, then the stream stops
     waited = 0;
@@ -891,14 +917,15 @@ module amberjack_meq_reset_tb;
                 clk_period - EDGE_NS - 0.045, clk_period - EDGE_NS - 0.045, EDGE_NS, EDGE_NS};
     widths = '{0.045, 0.045, 0.045, 0.045, 0.045, 0.045, 0.045, 0.045, clk_period - 2 * EDGE_NS,
                clk_period - 2 * EDGE_NS};
-    for (int p = 0; p < 12; p++) begin
+    for (int p = 0; p < 14; p++) begin
       for (int write = 0; write < 2; write++) begin
         seen = 1'b0;
         for (int delay = 0; delay < 3; delay++) begin
           if (p < 10)
             core_pulse_case(kinds[p], offsets[p], widths[p], write, delay, idle_offered);
           else
-            core_pulse_case("stopped", 0.0, p == 10 ? 0.2 : 3.0, write, delay, idle_offered);
+            core_pulse_case(p < 12 ? "stopped" : "stopped_aclk", 0.0, p % 2 == 0 ? 0.2 : 3.0, write, delay,
+                            idle_offered);
           seen |= idle_offered;
         end
         // one of the three delays must leave an access waiting at the idle engine across the pulse
