@@ -39,7 +39,7 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/files.f
 
 # the reset testbench: resets around AXI accesses and the first access after each reset
 RESET_BENCH_TOP := amberjack_meq_reset_tb
-RESET_BENCH_RUNS := pulse_high pulse_period pulse_stopped axi_release core_fall core_release
+RESET_BENCH_RUNS := pulse_high pulse_period pulse_stopped axi_release core_fall core_release core_pulse
 RESET_BENCH_FILES := $(SIM_MODELS) $(RTL_FILES) tb/amberjack_meq_reset_tb.sv
 
 .PHONY: reset-bench
