@@ -115,7 +115,8 @@ fault. Testbench runs are named by their ``+test`` argument.
        answers it before it takes the reset (specification, section
        Resets).
      - ``core_reset`` with a readback pending; the reset testbench's
-       core reset runs.
+       core reset runs, ``core_pulse`` with pulses that span no ``clk``
+       edge.
    * - S3
      - A readback abandoned while the enable is low completes later and is
        returned as the data of the next readback.

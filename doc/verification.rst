@@ -208,7 +208,7 @@ Reset testbench
 ``tb/amberjack_meq_reset_tb.sv`` tests the AXI port around each reset and
 the first access after it, against the specification, section Resets. It
 stands beside the locked testbench with a top of its own. ``make
-reset-bench`` (part of ``make ci``) runs its six runs in about 1 s, and
+reset-bench`` (part of ``make ci``) runs its seven runs in about 1.3 s, and
 sign-off runs them as an extra bench for coverage and mutants.
 
 .. list-table::
@@ -238,6 +238,14 @@ sign-off runs them as an extra bench for coverage and mutants.
        release phases
    * - ``core_release``
      - an access offered during a core reset, released at either phase
+   * - ``core_pulse``
+     - ``rst_n`` pulses that span no rising ``clk`` edge: 45 ps at four
+       offsets and 627 ps, in the ``clk`` period after a rising ``aclk``
+       edge and in the one after the ``clk`` edge between, and 0.2 ns and
+       3 ns with both clocks stopped, once low and once with ``aclk`` high
+       after an ``aclk`` edge; each after each of the three ``aclk`` edges
+       of a stream of reads of ``STEP`` offered back to back and of a
+       stream of writes (84 cases)
 
 Every run checks that each transfer taken is answered exactly once, that
 no transfer is taken at an ``aclk`` edge after the synchronized core reset
@@ -247,6 +255,18 @@ held, that a write is applied only if it is answered or its ``READY`` rose
 before ``aresetn`` fell, and that the first transfer comes at the sixth
 rising ``aclk`` edge after ``aresetn`` rises and at the 21st after ``rst_n``
 rises.
+
+``core_pulse`` also checks that the clocks stopped at the levels given,
+that ``aclk`` rises again at the expected ``clk`` edge after the restart and
+that ``clk`` did not rise while ``rst_n`` was low. On the RTL of commit
+e67719b it fails in 28 of its 84 cases at both levels (counted on a copy of
+the bench without the limit of 20 failed checks): after every pulse in the
+``clk`` period that follows an ``aclk`` edge, running or stopped, that finds
+an access offered to the idle engine, the access is taken at the sixth
+``clk`` edge after the pulse, during init, and answered. The cases placed
+after the third ``aclk`` edge of the stream pass there, because a
+``READY`` is already up at the pulse. With the register file of commit
+9143cd8 all 84 pass at both levels.
 
 On the RTL of commit ac75b31, simulated outside the project's build, five
 runs fail: after each ``aresetn`` pulse the read or write is taken at the

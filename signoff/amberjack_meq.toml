@@ -72,7 +72,7 @@ reason = "the port answers only OKAY and SLVERR, so the low response bit is alwa
 top = "amberjack_meq_reset_tb"
 files = ["tb/amberjack_meq_reset_tb.sv"]
 plusargs = ["+test=pulse_high", "+test=pulse_period", "+test=pulse_stopped", "+test=axi_release", "+test=core_fall",
-            "+test=core_release"]
+            "+test=core_release", "+test=core_pulse"]
 
 [power]
 workload = "test=workload"
