@@ -232,6 +232,19 @@ one.
      - not run
      - not read
      - 88,313, 95,705 (flow)
+   * - 020
+     - ffaceb7
+     - 10 and 12
+     - the AXI port's reset fix, both levels laid out again with the ECO
+       stage evening ``aclk`` against ``clk``: whole sign-off, OPEN and
+       FAIL (mutants 25 of 30 on the derivative)
+     - +19.5, +9.9
+     - 0
+     - +8.5, +7.2
+     - 0
+     - 0
+     - 12,182, 14,067
+     - 85,744, 99,927
 
 Overflow is the global router's count of gcell edges over their full
 capacity after repair, and DRC is the router's and the sign-off deck's
