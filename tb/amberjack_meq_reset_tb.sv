@@ -123,7 +123,15 @@ module amberjack_meq_reset_tb;
     // aclk toggles on every rising clk edge, so its rising edges are aligned
     forever begin
       #(low_ns);
-      wait (!clocks_stopped);
+
+      // After a stop the next rising edge comes a full low phase after clocks_stopped falls, never in the
+      // time step in which the wait ends. Some Verilator builds let a process blocked on posedge aclk miss
+      // an edge made in that time step.
+      while (clocks_stopped) begin
+        wait (!clocks_stopped);
+        #(low_ns);
+      end
+
       clk_edges++;
       if (clk_edges > watchdog_edges) begin
         fail($sformatf("watchdog: test %s still running after %0d clk cycles", test_name, watchdog_edges));
