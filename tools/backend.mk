@@ -27,7 +27,8 @@ finish: $(FINAL_DEF) $(FINAL_GDS)
 views: $(BACKEND_VIEWS)/$(TOP).lef $(BACKEND_VIEWS)/$(TOP).ss.lib $(BACKEND_VIEWS)/$(TOP).ff.lib
 backend: finish views
 
-backend_common := constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/vt_mix.tcl
+backend_common := constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/vt_mix.tcl \
+    $(STEP_HOOKS) $(ACTIVITY_VCD)
 cts_inputs := $(FLOW_DIR)/5_place.def $(FLOW_DIR)/scan_chains.tsv $(backend_common) flow/cts.tcl flow/scan_restitch.tcl
 route_inputs := $(BACKEND_DIR)/cts.odb $(backend_common) flow/route.tcl flow/decap.tcl
 extract_inputs := $(BACKEND_DIR)/route.odb $(backend_common) flow/views.tcl

@@ -37,6 +37,20 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/files.f
 	  echo "$* FAIL $$time_ms ms, see $(BENCH_DIR)/$*.log"; grep -m 3 -E 'BENCH FAIL|ERROR' $(BENCH_DIR)/$*.log; exit 1; \
 	fi
 
+# the workload run's port activity, by which the layout steps price power; its content, not its
+# date, reruns them
+ACTIVITY_DIR := $(LEVEL_DIR)/activity
+ACTIVITY_VCD := $(ACTIVITY_DIR)/workload.vcd
+export ACTIVITY_VCD
+ACTIVITY_CASES := $(wildcard tests/cases/taps*/workload/*)
+$(ACTIVITY_VCD): $(BENCH_FILES) $(ACTIVITY_CASES)
+	@mkdir -p $(@D)
+	printf '%s\n' $(BENCH_FILES) > $(@D)/files.f
+	poppy sim -f $(@D)/files.f --top $(BENCH_TOP) -D MEQ_DUT=$(TOP) --threads 4 --build-threads 4 \
+	  --cache $(@D)/cache +test=workload +period_ns=$(BENCH_PERIOD) -vcd $@.part > $(@D)/workload.log 2>&1
+	@test "$$(tail -n 1 $(@D)/workload.log)" = "BENCH PASS" || { echo "workload run failed: $(@D)/workload.log"; exit 1; }
+	mv $@.part $@
+
 # the reset testbench: resets around AXI accesses and the first access after each reset
 RESET_BENCH_TOP := amberjack_meq_reset_tb
 RESET_BENCH_RUNS := pulse_high pulse_period pulse_stopped axi_release core_fall core_release core_pulse
