@@ -59,7 +59,8 @@ floorplan_inputs := $(NETLIST) constraints/func.sdc flow/settings.tcl $(LEVEL_SE
 pdn_inputs := $(FLOW_DIR)/2_floorplan.odb flow/settings.tcl $(LEVEL_SETTINGS) flow/pdn.tcl
 scan_inputs := $(FLOW_DIR)/3_pdn.odb flow/settings.tcl $(LEVEL_SETTINGS) flow/scan_swap.tcl
 spares_inputs := $(FLOW_DIR)/4_scan.odb flow/settings.tcl $(LEVEL_SETTINGS) flow/spares.tcl
-place_inputs := $(FLOW_DIR)/4_spares.odb constraints/func.sdc flow/settings.tcl $(LEVEL_SETTINGS) flow/place.tcl flow/vt_mix.tcl
+place_inputs := $(FLOW_DIR)/4_spares.odb constraints/func.sdc flow/settings.tcl $(LEVEL_SETTINGS) flow/place.tcl flow/vt_mix.tcl \
+    $(STEP_HOOKS) $(ACTIVITY_VCD)
 
 $(FLOW_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)/logs

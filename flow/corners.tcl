@@ -39,6 +39,7 @@ proc set_flow_cell_rules {} {
     set_dont_use $dont_use
     unset_dont_use {HB*xp67_ASAP7*}
     set_opt_config -keep_sizing_vt 1
+    foreach hook [flow_setting STEP_HOOKS ""] { source $hook }
 }
 
 # both modes, each at every loaded corner

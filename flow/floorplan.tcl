@@ -126,7 +126,9 @@ foreach y_offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
 set band_area [expr {$core_utilization * $core_height}]
 set input_width [expr {[unit_area input] / $band_area}]
 set lanes_width [expr {[unit_area lane*] / $band_area}]
-set sum_width [expr {[unit_area sum] / $band_area}]
+# the sum tree is fenced, and a strip some fifty sites wide filled at the core's utilization left
+# eight flip-flops without a place once placement had sized its cells up, so it gets a tenth more room
+set sum_width [expr {1.1 * [unit_area sum] / $band_area}]
 set spare [expr {$core_width - $input_width - $lanes_width - $sum_width - ([unit_area pll*] + [unit_area output]) / $band_area}]
 set lanes_width [expr {$lanes_width + $spare}]
 set lanes_x0 [expr {$x0 + $input_width}]

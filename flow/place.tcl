@@ -6,6 +6,10 @@ read_db $flow_dir/4_spares.odb
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
+# tool hooks, such as power priced by the workload's activity
+if {[info exists ::env(STEP_HOOKS)]} {
+    foreach hook $::env(STEP_HOOKS) { source $hook }
+}
 file mkdir $flow_dir/reports
 
 set db [ord::get_db]
