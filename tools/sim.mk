@@ -73,6 +73,28 @@ reset-bench: $(BENCH_DIR)/reset-files.f
 	echo "reset-bench $(LEVEL): $$failed of $(words $(RESET_BENCH_RUNS)) runs failed"; \
 	test $$failed -eq 0
 
+# the restart testbench: a core reset in mid-traffic against a block fresh from power-up
+RESTART_BENCH_TOP := amberjack_meq_restart_tb
+RESTART_BENCH_RUNS := mid_traffic pending
+RESTART_BENCH_FILES := $(SIM_MODELS) $(RTL_FILES) tb/amberjack_meq_restart_tb.sv
+
+.PHONY: restart-bench
+
+$(BENCH_DIR)/restart-files.f: $(RESTART_BENCH_FILES) | $(BENCH_DIR)/
+	printf '%s\n' $(RESTART_BENCH_FILES) > $@
+
+restart-bench: $(BENCH_DIR)/restart-files.f
+	@failed=0; \
+	for run in $(RESTART_BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/restart-$$run.log; \
+	  poppy sim -f $< --top $(RESTART_BENCH_TOP) -D MEQ_DUT=$(TOP) --threads 4 --build-threads 4 \
+	    --cache $(BENCH_DIR)/cache-restart +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "restart $$run PASS"; \
+	  else echo "restart $$run FAIL, see $$log"; grep -m 3 -E 'BENCH FAIL|ERROR' $$log; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "restart-bench $(LEVEL): $$failed of $(words $(RESTART_BENCH_RUNS)) runs failed"; \
+	test $$failed -eq 0
+
 # the same testbench with the design at other tap counts, outside the signed-off runs
 OTHER_TAPS := 7 16
 OTHER_TAPS_RUNS := workload events valid sweep stress
