@@ -169,6 +169,7 @@ ci-level:
 	$(MAKE) ci-function
 	$(MAKE) regs-bench
 	$(MAKE) reset-bench
+	$(MAKE) restart-bench
 	$(MAKE) finish
 	$(MAKE) route-check
 	$(MAKE) equiv

@@ -63,7 +63,10 @@ The bands below have the widths that the floorplan script gave in run 007.
 The AXI engine and the register file are fenced into a strip along the
 south edge, east of the middle, behind their pins. Band widths follow each
 unit's share of the area at the core's utilization, and the lane band takes
-what is left. Macros sit on a 2.16 um grid in y, which is both a row and an
+what is left. The fenced sum strip, some fifty sites wide, gets 1.1 times
+its share, because placement sizes its cells up and the legalizer found
+no place for eight of its flip-flops in a strip at the bare share (run
+021). Macros sit on a 2.16 um grid in y, which is both a row and an
 M4 track step, with a 2.16 um halo, and the sample memories stand flush with
 the core's edge so that no short row without a tap cell is left beside them.
 

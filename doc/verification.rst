@@ -283,6 +283,38 @@ Because a ``READY`` may take up to 1.0 ns to fall, the bench cannot see
 3 ns pulse and the eight-cycle resets. ``READY`` of ``STATUS`` at the 37th
 ``clk`` edge is checked by the locked testbench, not here.
 
+Restart testbench
+-----------------
+
+``tb/amberjack_meq_restart_tb.sv`` checks that a core reset in mid-traffic
+returns the ``clk`` domain to its power-up state (specification, section
+Resets). Three instances of the level run on the same clocks.
+``reference`` stays in its power-up reset, ``restarted`` gets ``rst_n`` low
+for several cycles and ``pulsed`` a pulse that spans no ``clk`` edge, each
+after traffic with settings written, a save, a missed and an overrun pair
+and a readback, and the bench checks that their taps have moved from their
+initial values. All three are released together and then get the same
+pairs and AXI accesses. Every symbol, every register after the release and
+nine tap readbacks must match the reference. ``+test=mid_traffic`` resets
+with the enable high and a save pending, and ``+test=pending`` resets in an
+enable pause with a readback, a save and a restore pending and ``FREEZE``
+set. ``make restart-bench`` (part of ``make ci``) runs both in about 0.5 s,
+and sign-off runs them as an extra bench.
+
+The bench fails on a copy of itself that changes one sample bit for
+``pulsed``, and on RTL copies whose core reset leaves the bank bit or the
+holding register's full flag unchanged. It was written for the survivors
+of the derivative's mutation check at ``meq_lane.sv`` line 189
+(``write_valid`` held high in lanes 3 and 7) and passes on them: their extra
+writes of tap word 0 come in the first two cycles of the priming frame, the
+read of that word at phase 0 gets the old word because the tap register
+file reads before it writes, and the write-back at phase 2 rewrites the
+word before it is read again. With a memory model that returns the new
+word on a collision the bench fails on all three copies (lane 3 and 7 of
+``amberjack_meq_t12``, lane 3 of ``amberjack_meq``). The bench compares
+instances with each other, so a fault that power-up and a restart share is
+left to the locked testbench.
+
 Power-up and the symbol count
 -----------------------------
 

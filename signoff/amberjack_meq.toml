@@ -74,6 +74,12 @@ files = ["tb/amberjack_meq_reset_tb.sv"]
 plusargs = ["+test=pulse_high", "+test=pulse_period", "+test=pulse_stopped", "+test=axi_release", "+test=core_fall",
             "+test=core_release", "+test=core_pulse"]
 
+# a core reset in mid-traffic against a block fresh from power-up
+[[extra_bench]]
+top = "amberjack_meq_restart_tb"
+files = ["tb/amberjack_meq_restart_tb.sv"]
+plusargs = ["+test=mid_traffic", "+test=pending"]
+
 [power]
 workload = "test=workload"
 

@@ -75,6 +75,13 @@ plusargs = ["+test=pulse_high", "+test=pulse_period", "+test=pulse_stopped", "+t
             "+test=core_release", "+test=core_pulse"]
 defines = ["MEQ_DUT=amberjack_meq_t12"]
 
+# a core reset in mid-traffic against a block fresh from power-up
+[[extra_bench]]
+top = "amberjack_meq_restart_tb"
+files = ["tb/amberjack_meq_restart_tb.sv"]
+plusargs = ["+test=mid_traffic", "+test=pending"]
+defines = ["MEQ_DUT=amberjack_meq_t12"]
+
 [power]
 workload = "test=workload"
 
