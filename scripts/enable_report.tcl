@@ -37,6 +37,23 @@ set outputs {}
 foreach cell $copies {
     lappend outputs {*}[get_pins -of_objects $cell -filter "direction == output"]
 }
+# ports that an output pin drives directly or through a string of buffers
+proc ports_behind_buffers {pins} {
+    set ports {}
+    while {[llength $pins]} {
+        set net [get_nets -of_objects $pins]
+        lappend ports {*}[get_ports -quiet -of_objects $net]
+        set pins {}
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_property $load instance]
+            if {[get_property $cell is_buffer]} {
+                lappend pins {*}[get_pins -of_objects $cell -filter "direction == output"]
+            }
+        }
+    }
+    return $ports
+}
+
 set kinds {gates registers memories ports other}
 array set label {gates "clock gate enables" registers "register inputs" memories "memory pins" ports ports other other}
 array set members {gates {} registers {} memories {} ports {} other {}}
@@ -49,6 +66,13 @@ foreach pin [get_fanout -from $outputs -endpoints_only] {
         continue
     }
     set cell [get_property $pin instance]
+    # a scan chain that ends on an enable register reaches its port through the scan-out gate,
+    # which scan_en holds closed in the functional mode, so the gate's input is the endpoint
+    set driven_ports [ports_behind_buffers [get_pins -of_objects $cell -filter "direction == output"]]
+    if {[llength $driven_ports] && [string match scan_out* [get_full_name [lindex $driven_ports 0]]]} {
+        lappend members(ports) $pin
+        continue
+    }
     if {[get_property $cell is_clock_gate]} {
         lappend members(gates) $pin
     } elseif {[get_property $cell is_macro]} {
