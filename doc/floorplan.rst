@@ -495,6 +495,15 @@ than it saved, so both were dropped. The kept steps took ``amberjack_meq``
 to 85.83 mW and ``amberjack_meq_t12`` to 99.75 mW, short of the 80.4 and
 93.0 mW that release 1.4 aims at (``signoff/pending``).
 
+Placement and every later layout step price power by the port activity of
+the locked testbench's workload run, against area, so that the nets and
+cells that toggle most are kept short and small. On the RTL of run 021 this
+took the derivative from 100.76 to 99.48 mW, from the clock network, the
+registers and the logic alike, and the flow's setup at SS from +9.5 to
++15.7 ps; ``amberjack_meq`` read 83.78 mW. Pricing power from the layout
+tool's own estimate instead, without the workload, raised both levels by
+about 1 mW and was dropped (run 021).
+
 Derivative amberjack_meq_t12
 ----------------------------
 

@@ -245,6 +245,20 @@ one.
      - 0
      - 12,182, 14,067
      - 85,744, 99,927
+   * - 021
+     - 90a8daa
+     - 10 and 12
+     - the register file's fix for a core reset pulse that spans no
+       ``clk`` edge, both levels laid out again with the layout steps
+       priced by the workload's activity: whole sign-off, OPEN and FAIL
+       (the derivative's met setup goal still in ``signoff/pending``)
+     - +19.5, +19.9
+     - 0
+     - +7.7, +8.3
+     - 0
+     - 0
+     - 12,295, 13,942
+     - 88,120, 97,916
 
 Overflow is the global router's count of gcell edges over their full
 capacity after repair, and DRC is the router's and the sign-off deck's
@@ -257,8 +271,9 @@ placement of the derivative ``amberjack_meq_t12`` at ``TAPS = 12``, run
 decap and committed views of release 1.2, run 014 the whole sign-off of
 those layouts, run 015 the release of 1.2, run 016 the metal-only fix ``reset_outputs``
 of release 1.3 with its trials, run 017 the release of 1.3, run 018 the fold
-and power baseline of release 1.4, run 019 its power steps and run 020 the
-AXI port's reset fix with both levels laid out again. Cell area in run 006 is the
+and power baseline of release 1.4, run 019 its power steps, run 020 the
+AXI port's reset fix with both levels laid out again and run 021 its
+completion for core reset pulses that span no ``clk`` edge. Cell area in run 006 is the
 flow's count, without taps; the other rows give sign-off's.
 
 RTL freeze
@@ -280,4 +295,7 @@ AXI port completes a handshake at an ``aclk`` edge at which the logic behind
 it is in reset (reason: an ``aresetn`` pulse that spans no rising ``aclk``
 edge left a transfer unanswered, and transfers were taken after the
 synchronized core reset asserted; the reset testbench fails on the earlier
-RTL, run 020).
+RTL, run 020). Commit 9143cd8 holds the engine also while the synchronized core
+reset is high (reason: after an ``rst_n`` pulse that spans no rising
+``clk`` edge the port took a transfer during init; the reset testbench's
+``core_pulse`` fails on the earlier RTL, run 021).
