@@ -67,10 +67,11 @@ repair_design -slew_margin 10 -cap_margin 10
 set_opt_config -keep_sizing_vt 0
 repair_timing -setup -setup_margin [flow_setting SETUP_MARGIN 5] -skip_pin_swap -skip_gate_cloning
 # the last hold repair aims further than the earlier ones: sign-off read the worst hold 1.1 ps under
-# this timer on the layout of 74d95f3 (+3.9 ps against +5.0), and 3.2 ps under it on the first
-# layout of amberjack_meq_t12 for release 1.4 (+4.8 ps against +8.0, run 019); flat timing at the
-# chip reads hold inside a block a few ps worse than the block alone
-repair_timing -hold -hold_margin [flow_setting ECO_HOLD_MARGIN 10] {*}[flow_setting HOLD_TOOL_ARGS ""]
+# this timer on the layout of 74d95f3 (+3.9 ps against +5.0), 3.2 ps under it on the first layout
+# of amberjack_meq_t12 for release 1.4 (+4.8 ps against +8.0, run 019) and 2.3 ps under it at a tap
+# memory of amberjack_meq (+7.7 ps against +10.0, run 021); flat timing at the chip reads hold inside
+# a block a few ps worse than the block alone
+repair_timing -hold -hold_margin [flow_setting ECO_HOLD_MARGIN 12] {*}[flow_setting HOLD_TOOL_ARGS ""]
 
 # hold at the input ports
 # sign-off times port paths from a reference register with no credit for the clock path that it

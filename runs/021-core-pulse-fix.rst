@@ -127,8 +127,9 @@ of them ports).
 
 The derivative's setup goal is met, so its row left ``signoff/pending``.
 With that row removed, ``signoff run signoff/amberjack_meq_t12.toml --only
-slack,power,mutants,goals`` on the same layout gave SIGNOFF PARTIAL with
-goals and mutants OPEN.
+bench,placement,size,slack,power,mutants,goals`` on the same layout gave
+SIGNOFF PARTIAL with goals (power) and mutants OPEN and the other five
+passing.
 
 .. list-table::
    :header-rows: 1
