@@ -179,5 +179,4 @@ Not run or not checked
 - ``core_pulse`` and the restart testbench run on RTL only, not on the
   netlists.
 - The ``--release`` runs were not made: the power goals are missed.
-- The ECO stage's hold aim was left at 10 ps, and the lower hold figure of
-  ``amberjack_meq`` was not repaired.
+- The lower hold figure of ``amberjack_meq`` was taken up in run 022.

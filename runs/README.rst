@@ -259,6 +259,18 @@ one.
      - 0
      - 12,295, 13,942
      - 88,120, 97,916
+   * - 022
+     - faeb5c4
+     - 10 and 12
+     - the ECO stage's last hold repair aiming at 12 ps: whole sign-off,
+       OPEN and OPEN
+     - +19.6, +19.9
+     - 0
+     - +9.7, +9.8
+     - 0
+     - 0
+     - 12,326, 13,984
+     - 88,648, 98,620
 
 Overflow is the global router's count of gcell edges over their full
 capacity after repair, and DRC is the router's and the sign-off deck's
@@ -272,8 +284,9 @@ decap and committed views of release 1.2, run 014 the whole sign-off of
 those layouts, run 015 the release of 1.2, run 016 the metal-only fix ``reset_outputs``
 of release 1.3 with its trials, run 017 the release of 1.3, run 018 the fold
 and power baseline of release 1.4, run 019 its power steps, run 020 the
-AXI port's reset fix with both levels laid out again and run 021 its
-completion for core reset pulses that span no ``clk`` edge. Cell area in run 006 is the
+AXI port's reset fix with both levels laid out again, run 021 its
+completion for core reset pulses that span no ``clk`` edge and run 022 the
+ECO stage's hold aim. Cell area in run 006 is the
 flow's count, without taps; the other rows give sign-off's.
 
 RTL freeze
