@@ -31,7 +31,9 @@ fault. Testbench runs are named by their ``+test`` argument.
        edge and keep power-up values.
      - high
      - The synchronized reset and the init state are ORed into every clock
-       gate enable; memory write enables are low in reset.
+       gate enable. Memory write enables are low from the second ``clk``
+       edge at which the synchronized reset is high (a write in progress
+       completes at the first), and init rewrites every word.
      - ``idle_reset``; four-state simulation with ``smp_en`` low through
        reset and 200 cycles after.
    * - R3
@@ -102,7 +104,7 @@ fault. Testbench runs are named by their ``+test`` argument.
        registers of the engine at different times; the register file, not
        in reset, writes the data to address 0.
      - high
-     - Each synchronizer has two plain stages after its asynchronously
+     - Each synchronizer has three plain stages after its asynchronously
        cleared ones, so assertion is synchronous too, and timed.
      - Sign-off crossings (the raw reset reaches only synchronizers);
        ``axi_reset`` reads every setting back after a reset in mid-write.

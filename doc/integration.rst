@@ -229,7 +229,7 @@ Resets and first access
 -----------------------
 
 Both resets may be asserted asynchronously and are released inside the
-block through synchronizers with two further plain stages, so the chip
+block through synchronizers with three further plain stages, so the chip
 needs no reset synchronizer of its own for them. A reset of one domain
 alone is allowed at any time, with the outcomes given in the specification,
 section Resets.

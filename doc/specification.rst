@@ -462,7 +462,7 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each
 is asserted asynchronously into the first two stages of its synchronizer
-and released through them, and two more plain stages follow, so that both
+and released through them, and three more plain stages follow, so that both
 assertion and release reach the logic on a clock edge of the domain's own
 clock. Every other register takes the synchronized reset as a synchronous
 input. The first plain stage is the early reset: it rises at the first
@@ -564,8 +564,10 @@ group's own enable, ORed with the synchronized reset and the init state,
 so that reset and init complete whatever the interpolator does. A
 register group with nothing to initialize takes init like reset, so that a
 gate opened by init loads no value from the idle pipeline. The tap and
-sample memories are clocked through gates of the same kind, and their
-write enables are low during reset.
+sample memories are clocked through gates of the same kind. Their write
+enables are low from the second rising ``clk`` edge at which the
+synchronized reset is high (a write in progress completes at the first),
+and init rewrites every word.
 
 The register groups below change rarely and are clocked through gates of
 their own, only in the cycles given in the table. The register file is
