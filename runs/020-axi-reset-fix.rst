@@ -231,6 +231,10 @@ Not run or not checked
   build, on copies of the RTL; it is not run on the netlists.
 - The ``--release`` runs were not made: release 1.4 is not signed off, as
   its power goals are missed.
+- The count of plain synchronizer stages in the specification (section
+  Resets), the integration notes (section Resets and first access) and the
+  design review (row S1) was left at two, the count before the early
+  reset was added, until commit ec9c025.
 - The sign-off of the derivative's first layout of the new RTL was
   stopped before its end, when the clock report of ``amberjack_meq`` led to
   the ECO change.
